@@ -1,0 +1,430 @@
+Curacao-DFC interface
+=====================
+
+This is what the rest of the chip sees of one Curacao-DFC block: its ports,
+the configuration ring and its packets, the registers, and what each reset
+does. The function behind the ports is in the Curacao-DFC specification.
+
+Ports
+-----
+
+All streams use valid and ready. A transfer happens at a rising edge of
+``clk`` where valid and ready are both high. A sender holds valid and its data
+until the transfer. A receiver may change ready at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 9 12 45
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     -
+     - core clock, 80 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     -
+     - core reset, active low, asynchronous assert
+   * - ``pix_valid``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - pixel beat present
+   * - ``pix_data``
+     - in
+     - 32
+     - west
+     - ``clk``
+     - four pixels, pixel 0 in bits 7:0
+   * - ``pix_sof``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - first beat of a frame
+   * - ``pix_eol``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - last beat of a line
+   * - ``pix_ready``
+     - out
+     - 1
+     - west
+     - ``clk``
+     - writer takes a beat
+   * - ``desc_valid``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - descriptor present
+   * - ``desc_data``
+     - in
+     - 32
+     - west
+     - ``clk``
+     - descriptor: column, top line, tag
+   * - ``desc_ready``
+     - out
+     - 1
+     - west
+     - ``clk``
+     - queue takes a descriptor
+   * - ``res_valid``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - result present
+   * - ``res_data``
+     - out
+     - 64
+     - east
+     - ``clk``
+     - result word
+   * - ``res_ready``
+     - in
+     - 1
+     - east
+     - ``clk``
+     - reject controller takes the result
+   * - ``ring_clk``
+     - in
+     - 1
+     - north
+     -
+     - ring clock, 25 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - north
+     -
+     - ring reset, active low, asynchronous assert
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - north
+     - ``ring_clk``
+     - ring byte present
+   * - ``ring_in_data``
+     - in
+     - 8
+     - north
+     - ``ring_clk``
+     - ring byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - north
+     - ``ring_clk``
+     - ring byte present
+   * - ``ring_out_data``
+     - out
+     - 8
+     - north
+     - ``ring_clk``
+     - ring byte
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     -
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     -
+     - bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 8
+     - south
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - south
+     -
+     - scan chain outputs, tied low in the RTL
+
+The result word and the descriptor word are laid out in the specification.
+The ring has no ready: every block takes one byte per ``ring_clk`` cycle.
+
+Configuration ring
+------------------
+
+The four blocks of a chip form a daisy chain from one controller's output back
+to its input. Each block passes each byte through exactly one register stage
+(``ring_in_*`` to ``ring_out_*`` one ``ring_clk`` cycle later), so the ring has
+no ready and no back-pressure.
+
+Packets
+~~~~~~~
+
+A packet is 20 bytes on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` high. After a ring reset the first valid byte is a header,
+and every 20th valid byte after it is the next header. Bytes with
+``ring_in_valid`` low are idle and forwarded as idle.
+
+.. list-table:: Packet bytes
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Byte
+     - Content
+     - Note
+   * - 0
+     - header
+     - ``[7:6]`` operation (``01`` write, ``10`` read), ``[5:4]`` zero,
+       ``[3:0]`` hop count
+   * - 1, 2
+     - address bits 15:8, 7:0
+     -
+   * - 3 to 6
+     - write data, bits 31:24 first
+     - ignored by a read
+   * - 7 to 14
+     - gap
+     - forwarded unchanged; covers the crossing
+   * - 15 to 18
+     - read data, bits 31:24 first
+     - replaced by the target of a read
+   * - 19
+     - status
+     - replaced by the target
+
+Hop-count addressing: a block that receives a header with hop count 0 is the
+packet's target. Every block forwards every header with its hop count
+decremented by one (mod 16). The controller sends a packet for the ``n``-th
+block after it with hop count ``n``, and the packet comes back with hop count
+``(n - 4) mod 16`` on a ring of four. Only the target changes bytes 15 to 19.
+The controller sends status ``0xFF``, so an unchanged status shows that no
+block took the packet.
+
+.. list-table:: Status byte
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Code
+     - Meaning
+   * - ``0x00``
+     - done: the write was made, or bytes 15 to 18 hold the read data
+   * - ``0x01``
+     - refused: a locked register or tree word while the block is enabled or
+       not idle
+   * - ``0x02``
+     - core reset: the core was in reset at the header, or entered reset
+       during the access. A write was made at most once, exactly as sent
+   * - ``0x03``
+     - bad access: an unmapped address, a write to a read-only register, or
+       an operation code other than read or write
+   * - ``0x04``
+     - late: the core had not answered by byte 15; a write may still be made,
+       exactly as sent
+   * - ``0x05``
+     - busy: an earlier access of this block had not finished its handshake
+       (after a ring reset, or after a late answer); nothing was done
+
+With any status other than ``0x00`` the target forwards bytes 15 to 18
+unchanged. A bad access is reported as ``0x03`` even while the lock would
+refuse it.
+
+Timing of an access
+~~~~~~~~~~~~~~~~~~~
+
+For a write the target raises its request once byte 6 has passed it, and for
+a read once byte 2 has passed. The request crosses to ``clk`` through a
+two-flop synchronizer, the core answers within four ``clk`` cycles, and the
+acknowledge returns through a two-flop synchronizer in the ``ring_clk``
+domain. With 25 and 80 MHz this takes at most about six ``ring_clk`` cycles,
+within the 12 that the packet allows. A read's data and status are placed in
+bytes 15 to 19 of the same packet. The target finishes the handshake (request
+low, then acknowledge low) before the next packet's request, so packets may
+follow one another back to back.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Address bit 15 selects the tree
+image window.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 12 18 10 12 48
+
+   * - Address
+     - Name
+     - Access
+     - Lock
+     - Content
+   * - ``0x0000``
+     - ``CONTROL``
+     - RW
+     - no
+     - ``[0]`` enable, reset 0
+   * - ``0x0001``
+     - ``STATUS``
+     - RO
+     - no
+     - ``[0]`` idle, ``[1]`` queue empty, ``[2]`` queue full, ``[3]``
+       current frame start seen, ``[4]`` previous frame start seen, ``[5]``
+       result buffer not empty
+   * - ``0x0002``
+     - ``THRESHOLD``
+     - RW
+     - yes
+     - ``[7:0]`` ``TH_SHAPE``, ``[24:16]`` ``TH_EDGE``, reset 0
+   * - ``0x0004`` to ``0x0007``
+     - ``SCALE0`` to ``SCALE3``
+     - RW
+     - yes
+     - ``SCALEk[4i+3:4i]`` is the shift of entry ``8k + i``, reset 0
+   * - ``0x0010``
+     - ``BLOBS_IN``
+     - RO
+     - no
+     - descriptors transferred
+   * - ``0x0011``
+     - ``RESULTS_OUT``
+     - RO
+     - no
+     - results transferred
+   * - ``0x0012``
+     - ``DROP_STALE``
+     - RO
+     - no
+     - head entries dropped because the top line was overwritten
+   * - ``0x0013``
+     - ``DROP_UNRESOLVED``
+     - RO
+     - no
+     - descriptors that resolved to no line seen
+   * - ``0x0014``
+     - ``SHORT_LINES``
+     - RO
+     - no
+     - lines closed with fewer than 128 beats
+   * - ``0x0015``
+     - ``LONG_LINES``
+     - RO
+     - no
+     - lines with beats past the 128th
+   * - ``0x0016``
+     - ``DEPTH_ERRORS``
+     - RO
+     - no
+     - trees whose sixth node read was not a leaf
+   * - ``0x0017``
+     - ``LINE_COUNT``
+     - RO
+     - no
+     - ``[12:0]`` ``W``
+   * - ``0x8000`` to ``0x83FF``
+     - tree image window
+     - RW
+     - yes
+     - word ``t * 64 + o`` is node ``o`` of tree ``t``
+
+The counters are 16 bits wide, saturate at ``0xFFFF``, read as zero above bit
+15, and are cleared only by a core reset. Reserved bits read as zero and are
+ignored on writes. Every other address is unmapped.
+
+A locked register or tree word is accessed, read or written, only while the
+enable bit is low and the datapath is idle (``STATUS[0]``). Otherwise the
+access is refused with status ``0x01`` and changes nothing. Idle means that no
+blob is past the queue head: no fetch, feature unit, vector buffer or tree
+walk holds one. Results waiting in the result buffer do not count. Clearing the
+enable bit stops the queue head from starting a fetch, and blobs past the head
+finish, so software disables the block and then polls ``STATUS`` until it reads
+idle. The tree banks are busy on every cycle of a blob, and this rule is also
+what gives the ring its memory cycles.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - core (``rst_n``)
+     - Clears the queue, line count, frame starts, fetch, feature units,
+       vector buffers, engine, result buffer, counters and registers, so the
+       block comes up disabled with every configuration register at zero. The
+       line buffer and tree bank contents are kept. While it lasts,
+       ``pix_ready``, ``desc_ready`` and ``res_valid`` are low, and ring
+       accesses are answered with status ``0x02``.
+   * - ring (``ring_rst_n``)
+     - Clears the byte pipeline, the packet framing and any request in
+       flight, and drives ``ring_out_valid`` low. The core keeps running. A
+       write whose request the core had already seen is made once, as sent.
+       After the reset the ring side raises no request until it sees the
+       acknowledge low.
+
+Each reset is released two cycles of its own clock after its port rises
+(none with ``test_mode`` high). In the first cycle after the release
+``pix_ready`` and ``desc_ready`` may be high, and a transfer in that cycle is
+taken normally.
+
+After a core reset the block has seen no frame start, so descriptors are
+dropped as unresolved until the first ``pix_sof`` beat. A descriptor of a
+frame that began before the reset is dropped likewise when its line lies in
+the previous frame, whose start the block has not seen. The first complete
+frame after the reset is processed normally.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - descriptor and pixel beat in the same cycle
+     - The descriptor is resolved against the writer state before the beat.
+       Its age counts the line that the beat completes, if any.
+   * - writer and fetch on one bank
+     - They use different ports. The writer never begins a line in a slot
+       that a running fetch still has to read (see the writer hold).
+   * - head reaches the overwrite point
+     - A head whose top line is intact when it can be fetched is fetched,
+       otherwise it is dropped. The first beat of line ``T + 32`` decides.
+   * - full queue
+     - ``desc_ready`` is low, nothing is lost, and entries keep aging.
+   * - result held by ``res_ready``
+     - The result stays on ``res_data`` with ``res_valid`` high. With two
+       results held, the engine does not start another blob, and the stall
+       reaches the queue. Held queue entries may become stale and are then
+       dropped and counted.
+   * - ring access and engine on a tree bank
+     - Tree words are reached only while disabled and idle, so they never
+       meet. Otherwise the access is refused.
+   * - ring write to ``CONTROL`` while blobs run
+     - Taken at once. Clearing enable stops new fetches only.
+   * - core reset during a ring access
+     - The access reports ``0x02``. A write is made once as sent or not at
+       all. A read's data is not valid.
+   * - ring reset during a ring access
+     - The packet is lost. A write already seen by the core is made once as
+       sent; one not yet seen is not made.
+   * - core reset during a stream transfer
+     - Ready falls with the reset, so no beat, descriptor or result is
+       half-taken. A result held at the reset is lost.
+   * - two blobs with one tag
+     - Both are processed. Tags are the segmentation block's business.
