@@ -1,0 +1,421 @@
+Curacao-DFC floorplan
+=====================
+
+The block is placed and routed flat on sky130hd. Its ten SRAM banks stand in
+two rows of five columns, with their read pins facing a central band that
+holds all of the logic. The write pins face outwards onto a channel along the
+north and south core edges, and narrow gaps between the columns carry the
+routes to the banks' side pins. No layout has been made yet. The figures
+below are derived from the LEF and Liberty views in the PDK, the cell
+estimate and the locked targets, and those that rest on an estimate are
+marked as such.
+
+Bank macro
+----------
+
+Every bank is a ``sky130_sram_2kbyte_1rw1r_32x512_8``, 683.1 x 416.54 um
+(0.2845 mm2). Port 0 reads and writes, port 1 only reads. The line buffer
+writes on port 0 and reads on port 1. The tree banks use port 0 alone.
+
+.. list-table:: Bank pins in R0 orientation (um from the lower left corner)
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Pins
+     - Position
+   * - north
+     - ``dout1[31:0]``, ``addr1[1:0]``, ``clk1``
+     - x 143 to 531, x 592 to 599, x 654
+   * - south
+     - ``din0[31:0]``, ``dout0[31:0]``, ``wmask0[3:0]``, ``addr0[1:0]``,
+       ``addr1[8:7]``
+     - x 80 to 530, and x 616 for ``addr1[8:7]``
+   * - west
+     - ``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``
+     - y 40 to 50, and y 141 to 185 for the address
+   * - east
+     - ``addr1[6:2]``, ``csb1``
+     - y 68 to 97, and y 396 for ``csb1``
+
+Edge pins are met4 on the north and south edges and met3 on the west and
+east edges. The supply pins are ``vccd1`` and ``vssd1``. Each has two met4
+stripes 1.74 um wide along the west and east edges (``vssd1`` outermost at x
+1.4 and 680.0, ``vccd1`` at x 4.8 and 676.6) running nearly the full height,
+and met3 stripes along the north and south edges. The LEF obstructs met1 and
+met2 over the whole macro and met3 and met4 over 97 to 98% of it, so nothing
+but met5 may cross a bank.
+
+.. list-table:: Bank timing (Liberty, typical 1.8 V 25 C, the only corner the PDK provides)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Arc or check
+     - Value
+   * - ``dout0``, ``dout1`` after the falling clock edge, 1.7 to 27.6 fF
+     - 0.383 to 0.529 ns
+   * - output transition
+     - 0.002 to 0.016 ns
+   * - setup of address, data, chip select and write enable
+     - 0.103 ns
+   * - hold of the same
+     - -0.056 ns
+   * - minimum period, minimum pulse width
+     - 1.956 ns, 0.978 ns
+   * - input and clock pin capacitance
+     - 6.9 fF
+
+Note that the macro gives its read data after the falling edge. Every timing
+figure that involves a bank rests on this typical-only model, which sign-off
+also uses at the slow and fast corners, so those figures are estimates.
+
+Core size
+---------
+
+Utilization counts every instance, banks and tap cells included, over the
+core area, and starts at 48%. The core is twice as wide as it is tall:
+
+.. code-block:: text
+
+   A_core = (A_cells + A_taps + A_banks) / 0.48
+   W = 2 H,  A_core = W H
+   A_taps = k (A_core - A_halos)
+
+Here ``k`` is the share of row area taken by tap cells. A 0.46 x 2.72 um tap
+every 28 um of row, which keeps every cell within 14 um of a tap, gives
+``k = 1.64%``. Rows stop at a placement halo around each bank (4.6 um at the
+sides, 5.44 um above and below), and ``A_halos`` is the banks' area with
+their halos, 2.96 mm2. Solving gives
+``A_core = (A_cells + A_banks - k A_halos) / (0.48 - k)``.
+
+.. list-table:: Core size estimate
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - standard cells, 36,000 at about 12 um2 (estimate)
+     - 0.43 mm2
+   * - banks, 10 x 0.2845 mm2
+     - 2.845 mm2
+   * - tap cells (estimate)
+     - 0.07 mm2
+   * - core
+     - 6.96 mm2, 3,730 x 1,866 um
+   * - core without taps, for comparison
+     - 6.82 mm2, 3,694 x 1,847 um
+
+The floorplan stage computes the core from the cell area of the synthesized
+netlist that it reads, so the first synthesis replaces this estimate, and the
+outline is fixed at RTL freeze. The core width is rounded so that the gaps
+fall on the site grid, and the height to whole rows. The die adds about
+10 um on every side for the pins (3,750 x 1,888 um in the estimate).
+
+Banks
+-----
+
+.. list-table:: Bank placement
+   :header-rows: 1
+   :widths: 28 12 12 14 34
+
+   * - Bank
+     - Column
+     - Row
+     - Orient
+     - Edge facing the band
+   * - line buffer ``j`` (0 to 3)
+     - ``j``
+     - bottom
+     - R0
+     - north, read port
+   * - line buffer ``j + 4`` (4 to 7)
+     - ``j``
+     - top
+     - MX
+     - south after mirroring, read port
+   * - tree bank 0
+     - 4
+     - top
+     - R0
+     - south, port 0
+   * - tree bank 1
+     - 4
+     - bottom
+     - MX
+     - north after mirroring, port 0
+
+Column ``j`` starts at ``x = g + j (683.1 + g)`` from the core's west edge,
+where ``g`` is the gap width below. The bottom row sits on the south channel
+and the top row under the north channel, each 40 um from the core edge and
+then moved towards the band by up to 7 um, so that the bank edges sit on a
+6.9 um grid where the pins route cleanly. In the estimate the columns start
+at x 52, 788, 1,524, 2,259 and 2,995 um, and the rows at y 43 and 1,409 um,
+from the core's lower left corner. The floorplan script finds the banks by
+their master and places each one by its instance name.
+
+This arrangement puts every read pin on the band. Banks ``j`` and ``j + 4``
+face each other across the band, so the 2:1 pair select sits straight between
+them. The tree banks face each other at the east end with the tree engine
+between them, next to the result pins. Port 0 of a tree bank has its data and
+low address bits on the south edge and its control and high address bits in
+the lower half of the west edge, so after mirroring for the bottom row all of
+them lie near the band.
+
+Band, channels and gaps
+-----------------------
+
+The band is ``H - 2 (40 + 416.54)`` less the row alignment, about 950 um
+tall in the estimate. It holds the units from west to east in the order of
+the data flow.
+
+.. list-table:: Band contents, west to east
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Place
+     - Contents
+   * - west end
+     - input registers of the pixel and descriptor ports, line writer,
+       descriptor queue
+   * - along both band edges under columns 0 to 3
+     - a row of capture flops under each bank's ``dout1`` pins (32 scan
+       flops, about 310 um of row against 388 um of pins), and the 2:1 pair
+       select between each pair of banks
+   * - band centre (x = W/2, over column 2)
+     - fetch control and the 4-way row rotation
+   * - centre to column 4
+     - contrast, shape, moments and orientation histogram units, with the
+       squarers and the histogram adder trees placed apart
+   * - under column 4
+     - vector buffer, tree engine and the node-word capture flops at each
+       tree bank's ``dout0`` pins
+   * - east end
+     - result buffer
+   * - north edge at the mouth of gap 3
+     - ring interface and registers
+
+Each channel between a bank row and the core edge is 40 to 47 um tall. The
+channels carry the write bus (``din0`` and ``addr0[1:0]``, 34 signals) and the
+read address bits ``addr1[8:7]`` along the banks' outer edges. A 40 um channel
+has 58 met3 tracks and some free met1, against about 45 signals at its west
+end.
+
+The six gaps are ``g = (W - 5 x 683.1) / 6`` wide, about 52 um in the
+estimate (46 um without taps). That is narrower than a comfortable macro
+channel, so the gaps hold only routes, clock buffers and repeaters. A soft
+placement blockage covers each gap and reaches 10 um past its mouths, to
+keep band logic out. If the first placement shows a gap overflowing, the
+floorplan is reworked before the outline is fixed at RTL freeze.
+
+.. list-table:: Gap contents (gap ``n`` lies west of column ``n``)
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Gap
+     - Contents
+   * - 0
+     - write bus from the writer out to both channels, write-port side pins
+       of banks 0 and 4. About 90 signals against about 160 vertical tracks
+       on met2 and met4, the fullest gap.
+   * - 1 to 3
+     - read-port side pins of the column to the west (``addr1[6:2]``,
+       ``csb1``), write-port side pins of the column to the east, and
+       ``addr1[8:7]`` of the western column on its way to the channel. Gap 2
+       also carries ``clk``, ``rst_n`` and the scan ports from the south edge,
+       and gap 3 the ring ports from the north edge.
+   * - 4
+     - read-port side pins of banks 3 and 7, port-0 side pins of both tree
+       banks
+   * - 5
+     - tie connections for the tree banks' unused port-1 side pins
+
+Pins
+----
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 10 40 10 40
+
+   * - Edge
+     - Ports
+     - Pins
+     - Place
+   * - west
+     - ``pix_*``, ``desc_*``
+     - 70
+     - within the band's height, met3
+   * - east
+     - ``res_*``
+     - 66
+     - within the band's height, met3
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - 20
+     - over gap 3, met2
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - 20
+     - under gap 2, met2
+
+Timing across the floorplan
+---------------------------
+
+A bank read launches at the falling edge of the bank's clock and is captured
+at the next rising edge, so it has half a cycle.
+
+.. list-table:: Read path from the bank to its capture flop
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - half cycle
+     - 6.25
+   * - setup uncertainty
+     - -0.375
+   * - macro arc at 27.6 fF, 0.529 ns plus 10% for the typical-only view
+     - -0.58
+   * - capture flop setup (scan flop, slow corner)
+     - -0.4
+   * - left for wire and skew (estimate)
+     - about 4.9
+
+We keep the capture flop at the pins with no logic before it, as the
+Curacao-DFC specification requires in its Read path section. The wire is
+then tens of micrometres, and nearly all of the 4.9 ns is margin against the
+macro model and clock skew. The same holds for the tree banks' ``dout0``.
+
+The pair select output travels to the rotation at the band centre. From the
+farthest ``dout1`` pin of column 0 that is about 1.67 mm across and 0.48 mm
+into the band, 2.1 mm in all, which with the 4:1 select takes about 5 ns
+(estimate). The write bus is registered in the writer and has a full cycle
+for up to about 3.5 mm through gap 0 and the channel to column 3's far
+``din0`` pins.
+
+The node loop is the tightest stage. Its second cycle runs from the node-word
+capture flop through the feature select and compare to the bank's address
+pins.
+
+.. list-table:: Node loop, second cycle, slow corner (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - capture flop clock to output
+     - 0.7
+   * - select fan-out
+     - 0.8
+   * - 32:1 feature select
+     - 3.2
+   * - 16-bit compare
+     - 2.5
+   * - next-address select
+     - 0.65
+   * - wire to ``addr0``
+     - 1.0
+   * - total, 8.85 ns before the 5% derate
+     - 9 to 10
+   * - budget, 12.5 ns less uncertainty and setup, after derate
+     - about 11
+
+The node-word flops, feature select and address select therefore sit
+together under column 4 between the two tree banks.
+
+Clocking
+--------
+
+``clk`` enters at the south edge under gap 2 and climbs the gap to the root
+of the core tree in the band. The tree covers every flop in the band and the
+clock pins of the ten banks: ``clk1`` on the band edge and ``clk0`` on the
+west edge of each line-buffer bank, and ``clk0`` of each tree bank. The
+line-buffer ``clk0`` pins lie 40 um from the outer corner, so their branches
+run down the western gap of each column. Register groups that share one
+enable (queue entries, vector buffers, result buffer entries and the
+configuration registers) hang off ``sdlclkp`` clock gates. We place each gate
+at the centre of its group, so the branch after it is short and its enable
+path keeps most of the cycle.
+
+The half-cycle read makes the banks' clock arrival matter. The read launches
+at the bank pin's falling edge and is captured at its flop's rising edge, so
+a bank clock that arrives later than its capture flops' clock takes that
+skew directly from the 4.9 ns. An early bank clock helps the read and costs
+only the address path into the bank, which has a full cycle. Clock tree
+synthesis therefore balances each bank's clock pin with its capture flops,
+never later. Note that the falling edge passes through the same buffers as
+the rising edge, so any rise and fall imbalance in the tree also shortens or
+lengthens the half cycle. Timing with propagated clocks includes it.
+
+``ring_clk`` enters at the north edge over gap 3 and has its own small tree
+for the ring interface at the mouth of that gap. It is not balanced against
+``clk`` because the clocks are asynchronous. In scan shift both clocks run
+in phase at 20 MHz, and the lockup latch after the ``ring_clk`` flops at the
+head of chain 7 absorbs the skew between the two trees.
+
+Power grid
+----------
+
+The block has one supply pair, ``vccd1`` and ``vssd1``, named as the banks'
+supply pins are.
+
+.. list-table:: Grid layers
+   :header-rows: 1
+   :widths: 14 16 36 34
+
+   * - Layer
+     - Direction
+     - Where
+     - Size
+   * - met5
+     - horizontal
+     - whole die, banks included
+     - 1.6 um wide, each net every 27.2 um
+   * - met4
+     - vertical
+     - band, gaps and channels, ending 10 um short of every bank edge
+     - 1.6 um wide, one VDD and VSS pair in each gap and about every 100 um
+       in the band and channels
+   * - met1
+     - horizontal
+     - standard cell rows in the band, gaps and channels
+     - cell rails
+   * - via4
+     - 
+     - every met5 crossing of a bank's met4 supply stripe of the same net
+     - 
+
+The met5 pitch of 27.2 um is ten cell rows. It must stay below 38.4 um (the
+40 um channel less one strap width) so that every channel is crossed by at
+least one strap of each net. Over a bank it gives about 15 crossings of each
+net per stripe, 30 via4 cuts per net per bank. The met4 straps carry little
+current and take about 5% of the met4 tracks at a 100 um pitch. They stop
+clear of bank edges because the banks' north and south pins are met4, and
+the rows in that strip are fed along their rails from the gap pairs.
+
+.. list-table:: Static IR drop budget (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - ten banks at 6 mW each, the locked estimate
+     - 60 mW
+   * - logic
+     - about 40 mW
+   * - current per rail at 1.8 V
+     - 55.6 mA
+   * - limit, 3% per rail at 1.8 V
+     - 54 mV
+   * - met5, 68 straps per net of 67 ohm, fed only at the east and west
+       ends, worst point at the middle
+     - 6.8 mV
+   * - met1 rail of 683 um between gap pairs, average logic density
+     - 0.5 mV
+   * - via4 into a bank, 30 cuts of 0.38 ohm at 3.3 mA
+     - 0.04 mV
+
+The grid should stay well inside 54 mV. The bank power and the logic power
+are estimates, and the banks' own internal drop is not in their abstract.
+Sign-off's IR check on the workload replaces these figures once a layout
+exists.
