@@ -239,15 +239,17 @@ block took the packet.
      - busy: an earlier access of this block had not finished its handshake
        (after a ring reset, or after a late answer); nothing was done
 
-With any status other than ``0x00`` the target forwards bytes 15 to 18
-unchanged. A bad access is reported as ``0x03`` even while the lock would
-refuse it.
+The target of a read replaces bytes 15 to 18 with zeros when the status is
+not ``0x00``. A write or an unknown operation leaves them unchanged. A bad
+access is reported as ``0x03`` even while the lock would refuse it. Where
+several codes apply, the first of ``0x03``, ``0x05``, ``0x02``, the core's
+own answer and ``0x04`` is given.
 
 Timing of an access
 ~~~~~~~~~~~~~~~~~~~
 
-For a write the target raises its request once byte 6 has passed it, and for
-a read once byte 2 has passed. The request crosses to ``clk`` through a
+For a write the target raises its request at the edge that takes byte 7,
+and for a read at the edge that takes byte 3. The request crosses to ``clk`` through a
 two-flop synchronizer, the core answers within four ``clk`` cycles, and the
 acknowledge returns through a two-flop synchronizer in the ``ring_clk``
 domain. With 25 and 80 MHz this takes at most about six ``ring_clk`` cycles,

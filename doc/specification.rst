@@ -193,6 +193,15 @@ With the enable bit low the head stays in place (and may still be dropped),
 while entries behind it keep aging. Blobs already past the head finish
 normally.
 
+A descriptor transferred at a rising edge ``E`` is written into the queue at
+edge ``E+1`` and is judged at the head, at the earliest, in the cycle after
+that edge, against the writer's state after edge ``E+1``. So for a descriptor
+that resolves to age 32, a first beat of line ``T + 32`` transferred at edge
+``E`` or ``E+1`` overwrites the top line and the blob is dropped. A first beat
+offered later is held by the writer until the fetch has issued its reads. At
+the very edge where the fetch starts, the beat is taken and written behind the
+fetch's reads of that slot, which lie in the first row of slices.
+
 Writer hold
 ~~~~~~~~~~~
 

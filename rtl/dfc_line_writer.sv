@@ -1,0 +1,185 @@
+// Pixel writer. Line count, beat count and frame starts follow the port
+// transfers in the same edge, and each stored beat then passes an input
+// register and a write register that drives the banks. While a fetch of top
+// line T has reads to issue, pix_ready is held low at the start of a line
+// W with W - T >= 32. A sof beat can still start such a line in mid-line,
+// and a beat of line T+33 or later then waits in the input register until
+// the reads are done.
+module dfc_line_writer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        pix_valid,
+  input  logic [31:0] pix_data,
+  input  logic        pix_sof,
+  input  logic        pix_eol,
+  output logic        pix_ready,
+
+  output logic [7:0]  lb_wr_en,
+  output logic [8:0]  lb_wr_addr,
+  output logic [31:0] lb_wr_data,
+
+  output logic [12:0] line_count,
+  output logic        line_done,
+  output logic        line_begun,
+  output logic [12:0] frame_cur,
+  output logic [12:0] frame_prev,
+  output logic        frame_cur_valid,
+  output logic        frame_prev_valid,
+
+  input  logic [12:0] hold_top_line,
+  input  logic        hold_valid,
+
+  output logic        count_short_line,
+  output logic        count_long_line
+);
+
+  // Beat position
+  logic        take;
+  logic        close;
+  logic [12:0] beat_line;
+  logic [7:0]  beat_index;
+  logic        stored;
+  logic [7:0]  beats;
+  logic        long_line;
+
+  assign take = pix_valid && pix_ready;
+  assign close = pix_sof && line_begun;
+  assign beat_line = close ? line_count + 13'd1 : line_count;
+  assign beat_index = pix_sof ? 8'd0 : beats;
+  assign stored = take && !beat_index[7];
+
+  // Line and frame state
+  logic [12:0] line_count_next;
+  logic        line_begun_next;
+
+  assign line_count_next = !take ? line_count : pix_eol ? beat_line + 13'd1 : beat_line;
+  assign line_begun_next = take ? !pix_eol : line_begun;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_count <= '0;
+      line_begun <= 1'b0;
+      beats <= '0;
+      long_line <= 1'b0;
+    end else begin
+      line_count <= line_count_next;
+      line_begun <= line_begun_next;
+      if (take && pix_eol) begin
+        beats <= '0;
+        long_line <= 1'b0;
+      end else if (take) begin
+        beats <= beat_index + {7'd0, !beat_index[7]};
+        long_line <= (long_line && !pix_sof) || beat_index[7];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_cur <= '0;
+      frame_prev <= '0;
+      frame_cur_valid <= 1'b0;
+      frame_prev_valid <= 1'b0;
+    end else if (take && pix_sof) begin
+      frame_cur <= beat_line;
+      frame_prev <= frame_cur;
+      frame_cur_valid <= 1'b1;
+      frame_prev_valid <= frame_cur_valid;
+    end
+  end
+
+  // A sof beat that also ends its line after closing a partial one completes
+  // two lines, but line_done can show only one
+  assign line_done = take && (pix_eol || close);
+
+  // Short and long line pulses. The one case of two short lines in a beat
+  // leaves the second pending for a cycle.
+  logic short_closed;
+  logic short_ended;
+  logic short_pending;
+
+  assign short_closed = take && close && !beats[7];
+  assign short_ended = take && pix_eol && beat_index < 8'd127;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_pending <= 1'b0;
+      count_short_line <= 1'b0;
+      count_long_line <= 1'b0;
+    end else begin
+      short_pending <= (short_closed && short_ended) || (short_pending && (short_closed || short_ended));
+      count_short_line <= short_pending || short_closed || short_ended;
+      count_long_line <= take && beat_index[7] && !long_line;
+    end
+  end
+
+  // Input register. Every stored beat lies 15 to 33 lines after the top line
+  // of a fetch that is starting or reading, so six bits of the difference
+  // suffice. Line T+32 itself may be written at once, because the fetch reads
+  // its slot in the first tile row, ahead of the writer.
+  logic        input_valid;
+  logic [5:0]  input_line;
+  logic [6:0]  input_beat;
+  logic [31:0] input_data;
+  logic [5:0]  input_distance;
+  logic        stall;
+
+  assign input_distance = input_line - hold_top_line[5:0];
+  assign stall = input_valid && hold_valid && input_distance > 6'd32;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= stored || stall;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      input_line <= beat_line[5:0];
+      input_beat <= beat_index[6:0];
+      input_data <= pix_data;
+    end
+  end
+
+  // Ready for the next cycle. A fetch that starts or reads in this cycle may
+  // still read in the next one, so the hold is judged against it: ready is
+  // low before the first beat of a line 32 or more after its top line, and
+  // while a beat waits in the input register.
+  logic [5:0] next_line;
+  logic [5:0] next_distance;
+  logic [5:0] count_distance;
+  logic       hold_start;
+  logic       hold_input;
+
+  assign next_line = stall ? input_line : beat_line[5:0];
+  assign next_distance = next_line - hold_top_line[5:0];
+  assign count_distance = line_count_next[5:0] - hold_top_line[5:0];
+  assign hold_start = !line_begun_next && count_distance[5];
+  assign hold_input = (stored || stall) && next_distance > 6'd32;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pix_ready <= 1'b0;
+    end else begin
+      pix_ready <= !(hold_valid && (hold_start || hold_input));
+    end
+  end
+
+  // Write register at the bank pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lb_wr_en <= '0;
+    end else begin
+      lb_wr_en <= (input_valid && !stall) ? 8'(1) << input_line[2:0] : 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lb_wr_addr <= {input_line[4:3], input_beat};
+    lb_wr_data <= input_data;
+  end
+
+endmodule

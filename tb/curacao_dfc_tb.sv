@@ -1,0 +1,1185 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench for Curacao-DFC, run once per +test=NAME
+module curacao_dfc_tb;
+
+  // Vector memories
+  localparam int LIBRARY_WORDS = 64 * 128;
+  localparam int MAX_RECORDS = 4096;
+  localparam int MAX_DESCRIPTORS = 2048;
+  localparam int MAX_RESULTS = 2048;
+  localparam int MAX_OPERATIONS = 8192;
+  localparam int MAX_BEATS = 262144;
+
+  // Program operations
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_SIZES = 8'h01;
+  localparam logic [7:0] OP_WATCHDOG = 8'h02;
+  localparam logic [7:0] OP_BEATS_RUN = 8'h03;
+  localparam logic [7:0] OP_BEATS_WAIT = 8'h04;
+  localparam logic [7:0] OP_DESC_WAIT = 8'h05;
+  localparam logic [7:0] OP_RESULTS_WAIT = 8'h06;
+  localparam logic [7:0] OP_CYCLES = 8'h07;
+  localparam logic [7:0] OP_WRITE = 8'h08;
+  localparam logic [7:0] OP_READ = 8'h09;
+  localparam logic [7:0] OP_PACKET = 8'h0A;
+  localparam logic [7:0] OP_RES_READY = 8'h0B;
+  localparam logic [7:0] OP_MARK = 8'h0C;
+  localparam logic [7:0] OP_CORE_RESET = 8'h0D;
+  localparam logic [7:0] OP_RING_RESET = 8'h0E;
+  localparam logic [7:0] OP_IDLE_WAIT = 8'h0F;
+  localparam logic [7:0] OP_QUEUE_FULL = 8'h10;
+  localparam logic [7:0] OP_HOLD_CHECK = 8'h11;
+  localparam logic [7:0] OP_INTERVAL = 8'h12;
+  localparam logic [7:0] OP_DROPS = 8'h13;
+  localparam logic [7:0] OP_LATENCY = 8'h14;
+  localparam logic [7:0] OP_HANDSHAKE = 8'h15;
+  localparam logic [7:0] OP_TEST_MODE = 8'h16;
+
+  // Ring status codes
+  localparam logic [7:0] STATUS_DONE = 8'h00;
+  localparam logic [7:0] STATUS_CORE_RESET = 8'h02;
+  localparam logic [7:0] STATUS_LATE = 8'h04;
+  localparam logic [7:0] STATUS_BUSY = 8'h05;
+
+  // Register addresses
+  localparam logic [15:0] ADDRESS_CONTROL = 16'h0000;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0001;
+  localparam logic [15:0] ADDRESS_THRESHOLD = 16'h0002;
+  localparam logic [15:0] ADDRESS_DROP_STALE = 16'h0012;
+  localparam logic [15:0] ADDRESS_DROP_UNRESOLVED = 16'h0013;
+  localparam logic [15:0] ADDRESS_TREE = 16'h8000;
+
+  localparam logic [7:0] HEADER_WRITE = 8'h40;
+  localparam logic [7:0] HEADER_READ = 8'h80;
+
+  // Clocks
+  real clk_period = 12.5;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  bit clock_stopped = 0;
+
+  // The core clock can be stopped low, to make the core miss a ring access
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever begin
+      #(clk_period / 2.0);
+      clk = 1'b1;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+      while (clock_stopped) #(clk_period / 2.0);
+    end
+  end
+
+  // The ring clock is asynchronous, so it starts at an unrelated phase
+  initial begin
+    #7.3;
+    forever #20.0 ring_clk = ~ring_clk;
+  end
+
+  // Design under test
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic pix_valid = 1'b0;
+  logic [31:0] pix_data = '0;
+  logic pix_sof = 1'b0;
+  logic pix_eol = 1'b0;
+  wire pix_ready;
+  logic desc_valid = 1'b0;
+  logic [31:0] desc_data = '0;
+  wire desc_ready;
+  wire res_valid;
+  wire [63:0] res_data;
+  logic res_ready = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic test_mode = 1'b0;
+  wire ring_out_valid;
+  wire [7:0] ring_out_data;
+  wire [7:0] scan_out;
+
+  curacao_dfc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pix_valid(pix_valid),
+    .pix_data(pix_data),
+    .pix_sof(pix_sof),
+    .pix_eol(pix_eol),
+    .pix_ready(pix_ready),
+    .desc_valid(desc_valid),
+    .desc_data(desc_data),
+    .desc_ready(desc_ready),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_ready(res_ready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(1'b0),
+    .test_mode(test_mode),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  // Vectors
+  logic [31:0] line_library [LIBRARY_WORDS];
+  logic [63:0] line_records [MAX_RECORDS];
+  logic [95:0] descriptor_records [MAX_DESCRIPTORS];
+  logic [95:0] result_records [MAX_RESULTS];
+  logic [127:0] program_words [MAX_OPERATIONS];
+
+  int record_count = 0;
+  int descriptor_count = 0;
+  int result_count = 0;
+  int beat_total = 0;
+  logic [31:0] program_flags = '0;
+  bit random_gaps = 0;
+  bit queue_may_fill = 0;
+
+  // Run state
+  string test_name;
+  int unsigned seed = 1;
+  int errors = 0;
+  int error_limit = 5;
+  int unsigned cycle = 0;
+
+  // Bench random numbers, independent of the simulator's own generator
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL: %s (test %s, cycle %0d, %0t)", message, test_name, cycle, $time);
+    if (errors >= error_limit) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // Resets as the block sees them: asserted at once, released two edges later
+  logic core_sync_1 = 1'b0;
+  logic core_sync_2 = 1'b0;
+  logic core_settled = 1'b0;
+  logic ring_sync_1 = 1'b0;
+  logic ring_sync_2 = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_sync_1 <= 1'b0;
+      core_sync_2 <= 1'b0;
+      core_settled <= 1'b0;
+    end else begin
+      core_sync_1 <= 1'b1;
+      core_sync_2 <= core_sync_1;
+      core_settled <= test_mode || core_sync_2;
+    end
+  end
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_sync_1 <= 1'b0;
+      ring_sync_2 <= 1'b0;
+    end else begin
+      ring_sync_1 <= 1'b1;
+      ring_sync_2 <= ring_sync_1;
+    end
+  end
+
+  bit core_reset_seen = 0;
+  bit ring_reset_seen = 0;
+  int ring_epoch = 0;
+
+  always @(negedge rst_n) core_reset_seen = 1'b1;
+  always @(negedge ring_rst_n) begin
+    ring_reset_seen = 1'b1;
+    ring_epoch++;
+  end
+
+  // Stream state shared by the drivers and the monitor
+  int beats_done = 0;
+  int beat_limit = 0;
+  int descriptors_done = 0;
+  int mark = 0;
+  int unsigned beat_fire_cycle [MAX_BEATS];
+  int unsigned descriptor_fire_cycle [MAX_DESCRIPTORS];
+  bit next_beat_may_hold = 0;
+  int result_position = 0;
+  int results_received = 0;
+  int stale_skips = 0;
+  int lost_skips = 0;
+  int unsigned result_fire_cycle [MAX_RESULTS];
+  int unsigned first_valid_cycle = 0;
+  bit result_waiting = 0;
+  int worst_latency = -1;
+  int latency_probes = 0;
+  int res_mode = 1;
+
+  // Descriptor record fields
+  function automatic int descriptor_after(input int index);
+    return int'(descriptor_records[index][55:32]);
+  endfunction
+
+  function automatic int descriptor_before(input int index);
+    return int'(descriptor_records[index][79:56]);
+  endfunction
+
+  function automatic int descriptor_mark(input int index);
+    return int'(descriptor_records[index][87:80]);
+  endfunction
+
+  function automatic bit descriptor_same_beat(input int index);
+    return descriptor_records[index][88];
+  endfunction
+
+  // Result checking
+  task automatic check_result(input logic [63:0] word);
+    logic [95:0] expected;
+    bit done;
+    done = 1'b0;
+    while (!done) begin
+      if (result_position >= result_count) begin
+        fail($sformatf("unexpected result %016h", word));
+        done = 1'b1;
+      end else begin
+        expected = result_records[result_position];
+        if (word === expected[63:0]) begin
+          if (expected[66]) begin
+            int latency;
+            latency = int'(first_valid_cycle) - int'(descriptor_fire_cycle[int'(expected[95:72])]);
+            latency_probes++;
+            if (latency > worst_latency) worst_latency = latency;
+          end
+          result_fire_cycle[result_position] = cycle;
+          result_position++;
+          results_received++;
+          done = 1'b1;
+        end else if (expected[64] || expected[65]) begin
+          if (expected[64]) stale_skips++;
+          else lost_skips++;
+          result_position++;
+        end else begin
+          fail($sformatf("result %0d (descriptor %0d): expected %016h, seen %016h", result_position,
+                         expected[95:72], expected[63:0], word));
+          result_position++;
+          done = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // Core side monitor: samples every signal as it stands at the rising edge
+  bit pix_fire = 0;
+  bit desc_fire = 0;
+  bit res_fire = 0;
+  bit result_pending = 0;
+  logic [63:0] result_pending_data = '0;
+
+  // Outputs are judged once both resets have acted, since a netlist starts in any state
+  bit core_checked = 0;
+  bit ring_checked = 0;
+
+  task automatic monitor_core(input bit running);
+    pix_fire = pix_valid && pix_ready;
+    desc_fire = desc_valid && desc_ready;
+    res_fire = res_valid && res_ready;
+
+    // Nothing is taken or offered in reset
+    if (!running) begin
+      if (pix_ready !== 1'b0) fail("pix_ready high in core reset");
+      if (desc_ready !== 1'b0) fail("desc_ready high in core reset");
+      if (res_valid !== 1'b0) fail("res_valid high in core reset");
+    end else if (core_settled) begin
+      // Ready may still be low in the first cycle after the release
+      if (pix_ready !== 1'b1 && !next_beat_may_hold)
+        fail($sformatf("pix_ready low before beat %0d, which is no line start a fetch may hold", beats_done));
+      if (desc_ready !== 1'b1 && !queue_may_fill) fail("desc_ready low with the queue far from full");
+    end
+    if (scan_out !== 8'h00) fail("scan_out not tied low");
+
+    // A waiting result stays in place unless a reset intervened
+    if (result_pending && !core_reset_seen && running) begin
+      if (res_valid !== 1'b1) fail("res_valid dropped before the transfer");
+      else if (res_data !== result_pending_data) fail("res_data changed while res_valid waited");
+    end
+    result_pending = res_valid && !res_ready && running;
+    result_pending_data = res_data;
+
+    if (res_valid === 1'b1 && !result_waiting) begin
+      result_waiting = 1'b1;
+      first_valid_cycle = cycle;
+    end
+
+    if (desc_fire) begin
+      if (descriptors_done >= descriptor_count) begin
+        fail("descriptor taken that the bench did not send");
+      end else begin
+        descriptor_fire_cycle[descriptors_done] = cycle;
+        if (descriptor_same_beat(descriptors_done)
+            && !(pix_fire && beats_done == descriptor_after(descriptors_done)))
+          fail($sformatf("descriptor %0d not taken in the cycle of beat %0d", descriptors_done,
+                         descriptor_after(descriptors_done)));
+      end
+      descriptors_done++;
+    end
+
+    if (pix_fire) begin
+      if (beats_done < MAX_BEATS) beat_fire_cycle[beats_done] = cycle;
+      beats_done++;
+    end
+
+    if (res_fire) begin
+      check_result(res_data);
+      result_waiting = 1'b0;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (core_checked) monitor_core((test_mode || core_sync_2) && rst_n);
+    else core_checked = !rst_n;
+    core_reset_seen = 1'b0;
+  end
+
+  // Stream drivers: inputs change on the falling edge
+  int record_index = 0;
+  int record_repeat = 0;
+  int record_beat = 0;
+  int presented_beat = 0;
+  int presented_descriptor = 0;
+  int pixel_gap = 0;
+  int descriptor_delay = 0;
+  bit descriptor_delay_drawn = 0;
+
+  function automatic logic [31:0] beat_word(input int index, input int beat);
+    logic [63:0] record;
+    int source;
+    int offset;
+    record = line_records[index];
+    source = int'(record[7:0]);
+    offset = (int'(record[23:16]) + beat) % 128;
+    return line_library[source * 128 + offset];
+  endfunction
+
+  task automatic advance_record();
+    logic [63:0] record;
+    record = line_records[record_index];
+    record_beat++;
+    if (record_beat >= int'(record[47:32])) begin
+      record_beat = 0;
+      record_repeat++;
+      if (record_repeat >= int'(record[63:48])) begin
+        record_repeat = 0;
+        record_index++;
+      end
+    end
+  endtask
+
+  initial begin : stream_driver
+    presented_beat = -1;
+    presented_descriptor = -1;
+    forever begin
+      logic [63:0] record;
+      bit pixel_can;
+      bit descriptor_can;
+      int next;
+      @(negedge clk);
+
+      // Retire what was taken at the last edge
+      if (pix_valid && beats_done > presented_beat) begin
+        pix_valid = 1'b0;
+        advance_record();
+        if (random_gaps && next_random() % 4 == 0) pixel_gap = 1 + int'(next_random() % 3);
+      end
+      if (desc_valid && descriptors_done > presented_descriptor) begin
+        desc_valid = 1'b0;
+        descriptor_delay_drawn = 1'b0;
+      end
+
+      // Whether the next beat may go now, before any descriptor gating
+      next = beats_done;
+      pixel_can = !pix_valid && next < beat_total && next < beat_limit && pixel_gap == 0;
+      if (descriptors_done < descriptor_count && descriptor_before(descriptors_done) <= next)
+        pixel_can = 1'b0;
+
+      // Descriptor
+      descriptor_can = 1'b0;
+      if (!desc_valid && descriptors_done < descriptor_count) begin
+        int index;
+        index = descriptors_done;
+        descriptor_can = beats_done >= descriptor_after(index) && mark >= descriptor_mark(index);
+        if (descriptor_can && random_gaps && !descriptor_delay_drawn) begin
+          descriptor_delay = int'(next_random() % 8);
+          descriptor_delay_drawn = 1'b1;
+        end
+        if (descriptor_can && descriptor_delay > 0) begin
+          descriptor_delay--;
+          descriptor_can = 1'b0;
+        end
+        if (descriptor_same_beat(index))
+          descriptor_can = descriptor_can && beats_done == descriptor_after(index) && pixel_can;
+        if (descriptor_can) begin
+          desc_valid = 1'b1;
+          desc_data = descriptor_records[index][31:0];
+          presented_descriptor = index;
+        end
+      end
+
+      // A beat that goes with a descriptor waits for it
+      if (descriptors_done < descriptor_count && descriptor_same_beat(descriptors_done)
+          && descriptor_after(descriptors_done) == next && !descriptor_can)
+        pixel_can = 1'b0;
+
+      if (pixel_can) begin
+        record = line_records[record_index];
+        pix_valid = 1'b1;
+        pix_data = beat_word(record_index, record_beat);
+        pix_sof = record[8] && record_beat == 0;
+        pix_eol = record[9] && record_beat == int'(record[47:32]) - 1;
+        presented_beat = next;
+      end else if (!pix_valid && pixel_gap > 0) begin
+        pixel_gap--;
+      end
+
+      record = line_records[record_index];
+      next_beat_may_hold = record_index < record_count && record_beat == 0 && record[10];
+
+      // Result ready
+      case (res_mode)
+        0: res_ready = 1'b0;
+        1: res_ready = 1'b1;
+        default: res_ready = next_random() % 5 < 3;
+      endcase
+    end
+  end
+
+  // Ring monitor: checks the one-stage forwarding and collects what comes back
+  bit ring_expect_valid = 0;
+  logic [7:0] ring_expect_data = '0;
+  bit ring_expect_checked = 0;
+  int ring_position = 0;
+  logic [3:0] ring_hop = '0;
+  logic [1:0] ring_operation = '0;
+  logic [7:0] ring_received [$];
+
+  task automatic monitor_ring(input bit running);
+    bit expected_valid;
+    expected_valid = ring_expect_valid && !ring_reset_seen && ring_rst_n;
+    if (ring_out_valid !== expected_valid)
+      fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, expected_valid));
+    else if (ring_out_valid && ring_expect_checked && ring_out_data !== ring_expect_data)
+      fail($sformatf("ring byte %0d forwarded as %02h, expected %02h", (ring_position + 19) % 20,
+                     ring_out_data, ring_expect_data));
+    if (ring_out_valid === 1'b1) ring_received.push_back(ring_out_data);
+
+    // What this edge captures comes out at the next one
+    if (!running) ring_position = 0;
+    ring_expect_valid = running && ring_in_valid;
+    ring_expect_data = ring_in_data;
+    ring_expect_checked = 1'b1;
+    if (ring_expect_valid) begin
+      if (ring_position == 0) begin
+        ring_hop = ring_in_data[3:0];
+        ring_operation = ring_in_data[7:6];
+        ring_expect_data = {ring_in_data[7:4], ring_in_data[3:0] - 4'd1};
+      end else if (ring_hop == 4'd0 && ring_position == 19) begin
+        ring_expect_checked = 1'b0;
+      end else if (ring_hop == 4'd0 && ring_position >= 15 && ring_operation == 2'b10) begin
+        ring_expect_checked = 1'b0;
+      end
+      ring_position = (ring_position + 1) % 20;
+    end
+  endtask
+
+  always @(posedge ring_clk) begin
+    if (ring_checked) monitor_ring((test_mode || ring_sync_2) && ring_rst_n);
+    else ring_checked = !ring_rst_n;
+    ring_reset_seen = 1'b0;
+  end
+
+  // Ring controller
+  function automatic logic [159:0] make_packet(input logic [7:0] header, input logic [15:0] address,
+                                               input logic [31:0] data);
+    logic [159:0] packet;
+    packet[7:0] = header;
+    packet[15:8] = address[15:8];
+    packet[23:16] = address[7:0];
+    packet[31:24] = data[31:24];
+    packet[39:32] = data[23:16];
+    packet[47:40] = data[15:8];
+    packet[55:48] = data[7:0];
+    for (int i = 7; i < 15; i++) packet[8 * i +: 8] = 8'(8'h11 * i);
+    packet[127:120] = 8'hA5;
+    packet[135:128] = 8'h5A;
+    packet[143:136] = 8'hC3;
+    packet[151:144] = 8'h3C;
+    packet[159:152] = 8'hFF;
+    return packet;
+  endfunction
+
+  task automatic ring_send(input logic [159:0] packet, input bit keep_valid, output bit aborted);
+    aborted = 1'b0;
+    for (int i = 0; i < 20; i++) begin
+      @(negedge ring_clk);
+      if (!ring_rst_n) begin
+        aborted = 1'b1;
+        ring_in_valid = 1'b0;
+        break;
+      end
+      ring_in_valid = 1'b1;
+      ring_in_data = packet[8 * i +: 8];
+    end
+    if (!aborted && !keep_valid) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+    end
+  endtask
+
+  task automatic ring_receive(input int epoch, output logic [159:0] reply, output bit lost);
+    int waited;
+    lost = 1'b0;
+    waited = 0;
+    while (ring_received.size() < 20 && ring_epoch == epoch && waited < 64) begin
+      @(posedge ring_clk);
+      #1;
+      waited++;
+    end
+    if (ring_epoch != epoch) begin
+      lost = 1'b1;
+      return;
+    end
+    if (ring_received.size() < 20) begin
+      fail("ring packet did not come back");
+      lost = 1'b1;
+      ring_received.delete();
+      return;
+    end
+    for (int i = 0; i < 20; i++) reply[8 * i +: 8] = ring_received.pop_front();
+  endtask
+
+  task automatic ring_gap();
+    if (random_gaps) repeat (int'(next_random() % 4)) @(negedge ring_clk);
+  endtask
+
+  task automatic ring_access(input logic [7:0] header, input logic [15:0] address, input logic [31:0] data,
+                             output logic [7:0] status, output logic [31:0] read_data, output bit lost);
+    logic [159:0] reply;
+    bit aborted;
+    int epoch;
+    epoch = ring_epoch;
+    ring_send(make_packet(header, address, data), 1'b0, aborted);
+    if (aborted) begin
+      lost = 1'b1;
+      return;
+    end
+    ring_receive(epoch, reply, lost);
+    status = reply[159:152];
+    read_data = {reply[127:120], reply[135:128], reply[143:136], reply[151:144]};
+  endtask
+
+  // Checks of program accesses, which may be sent back to back
+  typedef struct packed {
+    logic [7:0] header;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [7:0] accepted;
+    logic [7:0] flags;
+    logic [7:0] expected_header;
+    logic [7:0] expected_status;
+    logic raw;
+  } ring_check_t;
+
+  ring_check_t ring_checks [$];
+  int ring_check_epoch = 0;
+
+  task automatic check_reply(input ring_check_t check, input logic [159:0] reply);
+    logic [7:0] status;
+    logic [31:0] read_data;
+    logic [31:0] expected;
+    int tolerance;
+    status = reply[159:152];
+    read_data = {reply[127:120], reply[135:128], reply[143:136], reply[151:144]};
+
+    if (check.raw) begin
+      if (reply[7:0] !== check.expected_header)
+        fail($sformatf("packet header %02h came back as %02h, expected %02h", check.header, reply[7:0],
+                       check.expected_header));
+      if (status !== check.expected_status)
+        fail($sformatf("packet header %02h: status %02h, expected %02h", check.header, status,
+                       check.expected_status));
+      return;
+    end
+
+    if (status > 8'd7 || !check.accepted[status[2:0]]) begin
+      fail($sformatf("%s %04h: status %02h, accepted %08b", check.header == HEADER_READ ? "read" : "write",
+                     check.address, status, check.accepted));
+      return;
+    end
+    if (check.header == HEADER_READ && status == STATUS_DONE) begin
+      expected = check.data;
+      if (check.flags[0]) expected = expected + 32'(stale_skips);
+      if (check.flags[1]) expected = expected - 32'(stale_skips);
+      tolerance = int'(check.flags[7:4]);
+      if (!((read_data & check.mask) >= (expected & check.mask)
+            && (read_data & check.mask) <= (expected & check.mask) + 32'(tolerance)))
+        fail($sformatf("read %04h: %08h, expected %08h (mask %08h)", check.address, read_data, expected,
+                       check.mask));
+    end
+  endtask
+
+  task automatic collect_replies(input bit all);
+    logic [159:0] reply;
+    bit lost;
+    while (ring_checks.size() > 0 && (all || ring_received.size() >= 20)) begin
+      ring_receive(ring_check_epoch, reply, lost);
+      if (lost) begin
+        fail("ring packet lost without a ring reset");
+        ring_checks.delete();
+      end else begin
+        check_reply(ring_checks.pop_front(), reply);
+      end
+    end
+  endtask
+
+  task automatic issue(input ring_check_t check, input logic [31:0] data, input bit keep_valid);
+    bit aborted;
+    if (ring_checks.size() == 0) begin
+      ring_gap();
+      ring_check_epoch = ring_epoch;
+    end
+    ring_send(make_packet(check.header, check.address, data), keep_valid, aborted);
+    if (aborted) fail("ring packet aborted without a ring reset");
+    ring_checks.push_back(check);
+    collect_replies(!keep_valid);
+  endtask
+
+  // Plain accesses for the bench's own use, retried while the block is busy or in reset
+  task automatic read_word(input logic [15:0] address, output logic [31:0] value);
+    logic [7:0] status;
+    bit lost;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      ring_access(HEADER_READ, address, 32'h0, status, value, lost);
+      if (!lost && status == STATUS_DONE) return;
+      if (!lost && status != STATUS_BUSY && status != STATUS_CORE_RESET && status != STATUS_LATE) begin
+        fail($sformatf("read %04h: status %02h", address, status));
+        return;
+      end
+      repeat (8) @(negedge ring_clk);
+    end
+    fail($sformatf("read %04h never completed", address));
+  endtask
+
+  task automatic write_word(input logic [15:0] address, input logic [31:0] value);
+    logic [7:0] status;
+    logic [31:0] read_data;
+    bit lost;
+    ring_access(HEADER_WRITE, address, value, status, read_data, lost);
+    if (lost || status != STATUS_DONE) fail($sformatf("write %04h: status %02h", address, status));
+  endtask
+
+  // Waits with a limit
+  task automatic wait_beats(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (beats_done < count && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (beats_done < count) fail($sformatf("beat %0d not taken, %0d taken", count, beats_done));
+  endtask
+
+  task automatic wait_descriptors(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (descriptors_done < count && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (descriptors_done < count)
+      fail($sformatf("descriptor %0d not taken, %0d taken", count, descriptors_done));
+  endtask
+
+  task automatic wait_results(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (result_position < count && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    // Results that may have been dropped are given up once nothing more arrives
+    while (result_position < count && (result_records[result_position][64] || result_records[result_position][65])) begin
+      if (result_records[result_position][64]) stale_skips++;
+      else lost_skips++;
+      result_position++;
+    end
+    if (result_position < count)
+      fail($sformatf("result %0d missing, %0d received", result_position, results_received));
+  endtask
+
+  // Core reset with accesses during and just after it
+  task automatic core_reset(input int length, input int new_limit, input int new_mark, input int flags);
+    logic [7:0] status;
+    logic [31:0] read_data;
+    bit lost;
+    int start;
+
+    @(negedge clk);
+    #2;
+    rst_n = 1'b0;
+    start = int'(cycle);
+    while (result_position < result_count && result_records[result_position][65]) begin
+      lost_skips++;
+      result_position++;
+    end
+    beat_limit = new_limit;
+    mark = new_mark;
+
+    if (flags[0]) begin
+      repeat (3) @(negedge ring_clk);
+      ring_access(HEADER_READ, ADDRESS_STATUS, 32'h0, status, read_data, lost);
+      if (lost || status != STATUS_CORE_RESET) fail($sformatf("access in core reset: status %02h", status));
+    end
+    while (int'(cycle) - start < length) @(negedge clk);
+    @(negedge clk);
+    #2;
+    rst_n = 1'b1;
+
+    if (flags[1]) begin
+      ring_access(HEADER_READ, ADDRESS_CONTROL, 32'h0, status, read_data, lost);
+      if (lost || !(status == STATUS_DONE || status == STATUS_CORE_RESET))
+        fail($sformatf("access at the end of core reset: status %02h", status));
+      else if (status == STATUS_DONE && read_data != 32'h0)
+        fail($sformatf("CONTROL after core reset reads %08h", read_data));
+    end
+  endtask
+
+  // Ring reset in the middle of a packet; returns in time for a packet in the first cycle after
+  task automatic ring_reset(input int byte_index, input int length, input logic [7:0] header,
+                            input logic [15:0] address, input logic [31:0] data);
+    bit aborted;
+    collect_replies(1'b1);
+    fork
+      ring_send(make_packet(header, address, data), 1'b0, aborted);
+      begin
+        repeat (byte_index + 1) @(negedge ring_clk);
+        #5;
+        ring_rst_n = 1'b0;
+        repeat (length) @(negedge ring_clk);
+        #5;
+        ring_rst_n = 1'b1;
+      end
+    join
+    ring_in_valid = 1'b0;
+    repeat (2) @(posedge ring_clk);
+    #1;
+    ring_received.delete();
+  endtask
+
+  // Resets at every offset of a write and a read handshake
+  logic [31:0] tree_known [64];
+  logic [31:0] threshold_known = '0;
+  localparam logic [31:0] WORD_ZERO = 32'hC0DE_0A5F;
+
+  task automatic handshake_iteration(input bit ring_side, input bit is_read, input int step,
+                                     input int iteration);
+    logic [15:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] readback;
+    logic [31:0] read_data;
+    logic [7:0] status;
+    bit lost;
+    bit aborted;
+    logic [159:0] reply;
+    int epoch;
+    real offset;
+    bit to_threshold;
+
+    to_threshold = ring_side && iteration % 2 == 0;
+    address = to_threshold ? ADDRESS_THRESHOLD : ADDRESS_TREE + 16'(1 + iteration % 63);
+    old_value = to_threshold ? threshold_known : tree_known[1 + iteration % 63];
+    new_value = {iteration[7:0], 8'h5C, ~iteration[7:0], 8'hA3};
+    if (to_threshold) new_value = new_value & 32'h01FF_00FF;
+    offset = (is_read ? 21.1 : 181.1) + 12.5 * step;
+
+    epoch = ring_epoch;
+    status = 8'hFF;
+    lost = 1'b0;
+    fork
+      begin
+        ring_send(make_packet(is_read ? HEADER_READ : HEADER_WRITE, address, new_value), 1'b0, aborted);
+        if (aborted) lost = 1'b1;
+        else ring_receive(epoch, reply, lost);
+        status = reply[159:152];
+        read_data = {reply[127:120], reply[135:128], reply[143:136], reply[151:144]};
+      end
+      begin
+        @(negedge ring_clk);
+        #(offset);
+        if (ring_side) begin
+          ring_rst_n = 1'b0;
+          #(60.0);
+          ring_rst_n = 1'b1;
+        end else begin
+          rst_n = 1'b0;
+          #((iteration % 2 == 0 ? 3 : 17) * clk_period);
+          rst_n = 1'b1;
+        end
+      end
+    join
+    ring_in_valid = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #1;
+    if (ring_epoch != epoch) ring_received.delete();
+    repeat (4) @(negedge clk);
+
+    if (!lost && !(status inside {STATUS_DONE, STATUS_CORE_RESET, STATUS_LATE, STATUS_BUSY}))
+      fail($sformatf("handshake %s %s step %0d: status %02h", ring_side ? "ring" : "core",
+                     is_read ? "read" : "write", step, status));
+
+    if (is_read) begin
+      if (!lost && status == STATUS_DONE && read_data !== old_value)
+        fail($sformatf("handshake %s read step %0d: %04h read as %08h, holds %08h",
+                       ring_side ? "ring" : "core", step, address, read_data, old_value));
+    end else begin
+      read_word(address, readback);
+      if (!lost && status == STATUS_DONE && readback !== new_value)
+        fail($sformatf("handshake %s write step %0d: done, but %04h reads %08h, written %08h",
+                       ring_side ? "ring" : "core", step, address, readback, new_value));
+      else if (!lost && status == STATUS_BUSY && readback !== old_value)
+        fail($sformatf("handshake %s write step %0d: busy, but %04h reads %08h, held %08h",
+                       ring_side ? "ring" : "core", step, address, readback, old_value));
+      else if (readback !== old_value && readback !== new_value)
+        fail($sformatf("handshake %s write step %0d: %04h reads %08h, neither %08h nor %08h",
+                       ring_side ? "ring" : "core", step, address, readback, old_value, new_value));
+      if (to_threshold) threshold_known = readback;
+      else tree_known[1 + iteration % 63] = readback;
+    end
+
+    read_word(ADDRESS_TREE, readback);
+    if (readback !== WORD_ZERO)
+      fail($sformatf("handshake %s %s step %0d: tree word 0 changed to %08h", ring_side ? "ring" : "core",
+                     is_read ? "read" : "write", step, readback));
+  endtask
+
+  task automatic handshake_sweeps(input logic [31:0] selection);
+    int iteration;
+    iteration = 0;
+    write_word(ADDRESS_TREE, WORD_ZERO);
+    for (int word = 1; word < 64; word++) begin
+      tree_known[word] = 32'h7000_0000 + 32'(word * 32'h0101);
+      write_word(ADDRESS_TREE + 16'(word), tree_known[word]);
+    end
+    threshold_known = 32'h0011_0022;
+    write_word(ADDRESS_THRESHOLD, threshold_known);
+
+    for (int side = 0; side < 2; side++) begin
+      if (!selection[side]) continue;
+      write_word(ADDRESS_THRESHOLD, threshold_known);
+      for (int is_read = 0; is_read < 2; is_read++) begin
+        for (int step = 0; step < (is_read ? 47 : 49); step++) begin
+          handshake_iteration(side == 1, is_read == 1, step, iteration);
+          iteration++;
+        end
+      end
+    end
+    $display("BENCH INFO: %0d reset offsets swept", iteration);
+  endtask
+
+  // Core clock stopped during a write: the answer is late, and the next access finds the block busy
+  task automatic stopped_clock();
+    logic [7:0] status;
+    logic [31:0] read_data;
+    logic [31:0] value;
+    bit lost;
+
+    write_word(ADDRESS_TREE + 16'd70, 32'h1111_0070);
+    write_word(ADDRESS_TREE + 16'd71, 32'h1111_0071);
+    fork
+      ring_access(HEADER_WRITE, ADDRESS_TREE + 16'd70, 32'h2222_0070, status, read_data, lost);
+      begin
+        repeat (4) @(negedge ring_clk);
+        clock_stopped = 1'b1;
+      end
+    join
+    if (lost || status != STATUS_LATE) fail($sformatf("write with the core clock stopped: status %02h", status));
+
+    ring_access(HEADER_WRITE, ADDRESS_TREE + 16'd71, 32'h2222_0071, status, read_data, lost);
+    if (lost || status != STATUS_BUSY) fail($sformatf("write after a late answer: status %02h", status));
+    ring_access(HEADER_READ, ADDRESS_TREE + 16'd71, 32'h0, status, read_data, lost);
+    if (lost || status != STATUS_BUSY) fail($sformatf("read after a late answer: status %02h", status));
+
+    clock_stopped = 1'b0;
+    repeat (20) @(negedge ring_clk);
+    read_word(ADDRESS_TREE + 16'd70, value);
+    if (value !== 32'h1111_0070 && value !== 32'h2222_0070)
+      fail($sformatf("late write left %08h", value));
+    read_word(ADDRESS_TREE + 16'd71, value);
+    if (value !== 32'h1111_0071) fail($sformatf("write refused as busy was made: %08h", value));
+    read_word(ADDRESS_TREE, value);
+    if (value !== WORD_ZERO) fail($sformatf("tree word 0 changed to %08h", value));
+
+    // Clock stopped with the acknowledge up, then a ring reset: the ring side must wait it out
+    write_word(ADDRESS_TREE + 16'd72, 32'h1111_0072);
+    fork
+      ring_access(HEADER_WRITE, ADDRESS_TREE + 16'd72, 32'h2222_0072, status, read_data, lost);
+      begin
+        repeat (11) @(negedge ring_clk);
+        clock_stopped = 1'b1;
+      end
+    join
+    if (lost || !(status inside {STATUS_DONE, STATUS_LATE}))
+      fail($sformatf("write as the core clock stops: status %02h", status));
+    $display("BENCH INFO: write as the core clock stops: status %02h", status);
+    ring_access(HEADER_WRITE, ADDRESS_TREE + 16'd71, 32'h3333_0071, status, read_data, lost);
+    if (lost || status != STATUS_BUSY) fail($sformatf("write before the handshake ends: status %02h", status));
+
+    @(negedge ring_clk);
+    #5;
+    ring_rst_n = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    #5;
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    #1;
+    ring_received.delete();
+    ring_access(HEADER_READ, ADDRESS_TREE + 16'd71, 32'h0, status, read_data, lost);
+    if (lost || !(status inside {STATUS_LATE, STATUS_BUSY}))
+      fail($sformatf("read after a ring reset with the core clock stopped: status %02h", status));
+    $display("BENCH INFO: read after a ring reset with the core clock stopped: status %02h", status);
+
+    clock_stopped = 1'b0;
+    repeat (20) @(negedge ring_clk);
+    read_word(ADDRESS_TREE + 16'd72, value);
+    if (value !== 32'h1111_0072 && value !== 32'h2222_0072)
+      fail($sformatf("write as the core clock stopped left %08h", value));
+    read_word(ADDRESS_TREE + 16'd71, value);
+    if (value !== 32'h1111_0071) fail($sformatf("write refused as busy was made: %08h", value));
+    read_word(ADDRESS_TREE, value);
+    if (value !== WORD_ZERO) fail($sformatf("tree word 0 changed to %08h", value));
+  endtask
+
+  // Program interpreter
+  task automatic run_program();
+    int position;
+    bit running;
+    position = 2;
+    running = 1'b1;
+    while (running) begin
+      logic [127:0] word;
+      logic [7:0] code;
+      logic [23:0] a;
+      logic [31:0] b;
+      logic [31:0] c;
+      logic [31:0] d;
+      bit next_is_ring;
+      ring_check_t check;
+      word = program_words[position];
+      code = word[127:120];
+      a = word[119:96];
+      b = word[95:64];
+      c = word[63:32];
+      d = word[31:0];
+      next_is_ring = program_words[position + 1][127:120] inside {OP_WRITE, OP_READ, OP_PACKET};
+      position++;
+      if (code != OP_WRITE && code != OP_READ && code != OP_PACKET) collect_replies(1'b1);
+
+      case (code)
+        OP_END: running = 1'b0;
+
+        OP_BEATS_RUN: beat_limit = int'(a);
+
+        OP_BEATS_WAIT: begin
+          beat_limit = int'(a);
+          wait_beats(int'(a), 200000);
+        end
+
+        OP_DESC_WAIT: wait_descriptors(int'(a), 20000);
+
+        OP_RESULTS_WAIT: wait_results(int'(a), int'(b));
+
+        OP_CYCLES: repeat (int'(a)) @(negedge clk);
+
+        OP_WRITE, OP_READ: begin
+          check = '0;
+          check.header = code == OP_WRITE ? HEADER_WRITE : HEADER_READ;
+          check.address = a[15:0];
+          check.flags = a[23:16];
+          check.data = b;
+          check.accepted = c[7:0];
+          check.mask = d;
+          issue(check, code == OP_WRITE ? b : 32'h0, next_is_ring);
+        end
+
+        OP_PACKET: begin
+          check = '0;
+          check.raw = 1'b1;
+          check.header = a[7:0];
+          check.expected_header = a[15:8];
+          check.address = b[15:0];
+          check.expected_status = d[7:0];
+          issue(check, c, next_is_ring);
+        end
+
+        OP_RES_READY: res_mode = int'(a);
+
+        OP_MARK: mark = int'(a);
+
+        OP_CORE_RESET: core_reset(int'(a), int'(b), int'(c), int'(d));
+
+        OP_RING_RESET: ring_reset(int'(a), int'(b), c[23:16], c[15:0], d);
+
+        OP_IDLE_WAIT: begin
+          logic [31:0] value;
+          int start;
+          start = int'(cycle);
+          value = '0;
+          while (!value[0] && int'(cycle) - start < int'(a)) read_word(ADDRESS_STATUS, value);
+          if (!value[0]) fail("STATUS never showed idle");
+        end
+
+        OP_QUEUE_FULL: begin
+          repeat (600) @(negedge clk);
+          if (descriptors_done < int'(a) || descriptors_done > int'(b))
+            fail($sformatf("%0d descriptors taken before the queue filled, expected %0d to %0d",
+                           descriptors_done, a, b));
+          if (!(desc_valid && !desc_ready)) fail("desc_ready high with the queue full");
+        end
+
+        OP_HOLD_CHECK: begin
+          int held;
+          wait_beats(int'(b) + 1, int'(d) + 200);
+          held = int'(beat_fire_cycle[int'(b)]) - int'(descriptor_fire_cycle[int'(a)]);
+          if (held < int'(c) || held > int'(d))
+            fail($sformatf("line start %0d taken %0d cycles after descriptor %0d, expected %0d to %0d",
+                           b, held, a, c, d));
+          $display("BENCH INFO: line start %0d taken %0d cycles after descriptor %0d", b, held, a);
+        end
+
+        OP_INTERVAL: begin
+          int worst;
+          worst = 0;
+          for (int k = int'(a) + 1; k <= int'(b); k++)
+            if (int'(result_fire_cycle[k] - result_fire_cycle[k - 1]) > worst)
+              worst = int'(result_fire_cycle[k] - result_fire_cycle[k - 1]);
+          $display("BENCH INFO: results %0d to %0d in %0d cycles", a, b,
+                   result_fire_cycle[int'(b)] - result_fire_cycle[int'(a)]);
+          $display("FIGURE blob_interval_cycles %0d", worst);
+        end
+
+        OP_DROPS: begin
+          logic [31:0] stale;
+          logic [31:0] unresolved;
+          read_word(ADDRESS_DROP_STALE, stale);
+          read_word(ADDRESS_DROP_UNRESOLVED, unresolved);
+          if (stale != b || unresolved != c)
+            fail($sformatf("drops %0d stale and %0d unresolved, expected %0d and %0d", stale, unresolved,
+                           b, c));
+          $display("FIGURE blobs_dropped %0d", stale + unresolved);
+        end
+
+        OP_LATENCY: begin
+          if (latency_probes == 0) fail("no latency measured");
+          $display("BENCH INFO: %0d blobs timed", latency_probes);
+          $display("FIGURE latency_cycles %0d", worst_latency);
+        end
+
+        OP_HANDSHAKE: begin
+          if (a[1:0] != 2'b00) handshake_sweeps(32'(a));
+          if (a[2]) stopped_clock();
+        end
+
+        OP_TEST_MODE: begin
+          @(negedge clk);
+          test_mode = a[0];
+        end
+
+        default: begin
+          fail($sformatf("unknown operation %02h at %0d", code, position - 1));
+          running = 1'b0;
+        end
+      endcase
+    end
+  endtask
+
+  // Watchdog
+  int watchdog_cycles = 2000000;
+
+  initial begin : watchdog
+    wait (cycle > 0);
+    while (int'(cycle) < watchdog_cycles) @(posedge clk);
+    $display("BENCH FAIL: watchdog after %0d cycles (test %s)", watchdog_cycles, test_name);
+    $finish;
+  end
+
+  // Run
+  initial begin : control
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    random_state = random_state ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 32'h1;
+
+    $readmemh("tests/cases/line_library.hex", line_library);
+    $readmemh({"tests/cases/", test_name, "_program.hex"}, program_words);
+    $readmemh({"tests/cases/", test_name, "_lines.hex"}, line_records);
+    $readmemh({"tests/cases/", test_name, "_descriptors.hex"}, descriptor_records);
+    $readmemh({"tests/cases/", test_name, "_results.hex"}, result_records);
+
+    if (program_words[0][127:120] !== OP_SIZES || program_words[1][127:120] !== OP_WATCHDOG) begin
+      $display("BENCH FAIL: no program for test %s", test_name);
+      $finish;
+    end
+    record_count = int'(program_words[0][119:96]);
+    descriptor_count = int'(program_words[0][95:64]);
+    result_count = int'(program_words[0][63:32]);
+    program_flags = program_words[0][31:0];
+    random_gaps = program_flags[0];
+    queue_may_fill = program_flags[1];
+    watchdog_cycles = int'(program_words[1][119:96]);
+    beat_total = 0;
+    for (int index = 0; index < record_count; index++)
+      beat_total += int'(line_records[index][47:32]) * int'(line_records[index][63:48]);
+    if (beat_total > MAX_BEATS) begin
+      $display("BENCH FAIL: %0d beats exceed the bench's %0d", beat_total, MAX_BEATS);
+      $finish;
+    end
+
+    // Both resets asserted by an edge, so that a netlist's flops see them
+    #1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6) @(negedge clk);
+    #2;
+    rst_n = 1'b1;
+    @(negedge ring_clk);
+    #3;
+    ring_rst_n = 1'b1;
+    repeat (4) @(negedge ring_clk);
+
+    run_program();
+
+    // Nothing else may arrive
+    repeat (300) @(negedge clk);
+    wait_results(result_count, 1);
+    if (beats_done != beat_total) fail($sformatf("%0d of %0d beats taken", beats_done, beat_total));
+    if (descriptors_done != descriptor_count)
+      fail($sformatf("%0d of %0d descriptors taken", descriptors_done, descriptor_count));
+    $display("BENCH INFO: %s: %0d beats, %0d descriptors, %0d results, %0d dropped as allowed, %0d cycles",
+             test_name, beats_done, descriptors_done, results_received, stale_skips + lost_skips, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
