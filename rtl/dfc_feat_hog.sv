@@ -230,7 +230,7 @@ module dfc_feat_hog
   // without a valid flag. Each pair of lanes also gets the sum of its two
   // magnitudes, which lets one adder input per pair serve every bin.
   logic [8:0] magnitude [PPC];
-  logic [2:0] bin [PPC];
+  logic [7:0] bin_select [PPC];
   logic [9:0] pair_magnitude [PPC/2];
   logic       magnitude_last;
 
@@ -245,8 +245,9 @@ module dfc_feat_hog
       end
     end
 
+    // The bin is kept one-hot so that the bin sums start without a decoder
     always_ff @(posedge clk) begin
-      bin[lane] <= {neg_gy[lane], neg_gx[lane], abs_gy[lane] > abs_gx[lane]};
+      bin_select[lane] <= 8'b1 << {neg_gy[lane], neg_gx[lane], abs_gy[lane] > abs_gx[lane]};
     end
   end
 
@@ -278,11 +279,11 @@ module dfc_feat_hog
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       for (int pair = 0; pair < PPC / 2; pair++) begin
-        if (bin[2*pair] == 3'(b) && bin[2*pair+1] == 3'(b)) begin
+        if (bin_select[2*pair][b] && bin_select[2*pair+1][b]) begin
           pair_term[b][pair] = pair_magnitude[pair];
-        end else if (bin[2*pair] == 3'(b)) begin
+        end else if (bin_select[2*pair][b]) begin
           pair_term[b][pair] = 10'(magnitude[2*pair]);
-        end else if (bin[2*pair+1] == 3'(b)) begin
+        end else if (bin_select[2*pair+1][b]) begin
           pair_term[b][pair] = 10'(magnitude[2*pair+1]);
         end else begin
           pair_term[b][pair] = '0;

@@ -35,6 +35,7 @@ module curacao_dfc_tb;
   localparam logic [7:0] OP_LATENCY = 8'h14;
   localparam logic [7:0] OP_HANDSHAKE = 8'h15;
   localparam logic [7:0] OP_TEST_MODE = 8'h16;
+  localparam logic [7:0] OP_OFFER = 8'h17;
 
   // Ring status codes
   localparam logic [7:0] STATUS_DONE = 8'h00;
@@ -214,6 +215,9 @@ module curacao_dfc_tb;
   int unsigned beat_fire_cycle [MAX_BEATS];
   int unsigned descriptor_fire_cycle [MAX_DESCRIPTORS];
   bit next_beat_may_hold = 0;
+  int offer_beat = -1;
+  int offer_descriptor = 0;
+  int offer_delay = 0;
   int result_position = 0;
   int results_received = 0;
   int stale_skips = 0;
@@ -409,6 +413,11 @@ module curacao_dfc_tb;
       next = beats_done;
       pixel_can = !pix_valid && next < beat_total && next < beat_limit && pixel_gap == 0;
       if (descriptors_done < descriptor_count && descriptor_before(descriptors_done) <= next)
+        pixel_can = 1'b0;
+
+      // A timed beat is offered from the given edge after its descriptor's transfer
+      if (next == offer_beat && (descriptors_done <= offer_descriptor
+          || int'(cycle) < int'(descriptor_fire_cycle[offer_descriptor]) + offer_delay))
         pixel_can = 1'b0;
 
       // Descriptor
@@ -1058,11 +1067,22 @@ module curacao_dfc_tb;
 
         OP_HOLD_CHECK: begin
           int held;
-          wait_beats(int'(b) + 1, int'(d) + 200);
+          int first_low;
+          int first_high;
+          int second_low;
+          int second_high;
+          string window;
+          first_low = int'(c[15:0]);
+          first_high = int'(c[31:16]);
+          second_low = int'(d[15:0]);
+          second_high = int'(d[31:16]);
+          wait_beats(int'(b) + 1, second_high + 200);
           held = int'(beat_fire_cycle[int'(b)]) - int'(descriptor_fire_cycle[int'(a)]);
-          if (held < int'(c) || held > int'(d))
-            fail($sformatf("line start %0d taken %0d cycles after descriptor %0d, expected %0d to %0d",
-                           b, held, a, c, d));
+          window = $sformatf("%0d to %0d or %0d to %0d", first_low, first_high, second_low, second_high);
+          if (!(held >= first_low && held <= first_high)
+              && !(held >= second_low && held <= second_high))
+            fail($sformatf("line start %0d taken %0d cycles after descriptor %0d, expected %s", b, held, a,
+                           window));
           $display("BENCH INFO: line start %0d taken %0d cycles after descriptor %0d", b, held, a);
         end
 
@@ -1097,6 +1117,12 @@ module curacao_dfc_tb;
         OP_HANDSHAKE: begin
           if (a[1:0] != 2'b00) handshake_sweeps(32'(a));
           if (a[2]) stopped_clock();
+        end
+
+        OP_OFFER: begin
+          offer_beat = int'(a);
+          offer_descriptor = int'(b);
+          offer_delay = int'(c);
         end
 
         OP_TEST_MODE: begin

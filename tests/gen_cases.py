@@ -39,6 +39,7 @@ OP_DROPS = 0x13
 OP_LATENCY = 0x14
 OP_HANDSHAKE = 0x15
 OP_TEST_MODE = 0x16
+OP_OFFER = 0x17
 
 # Program flags
 FLAG_GAPS = 0x1
@@ -96,6 +97,11 @@ STATUS_UNTIMED = 0x1E
 PACKET_CYCLES = 68
 ENGINE_CYCLES = 48
 AGE_MARGIN = 29
+
+# An idle, enabled head starts its fetch two edges after the descriptor's transfer, and the
+# fetch issues one read per slice, 16 at 16 pixels per cycle and 32 at 8
+HEAD_CYCLES = 2
+PATCH_READS = (16, 32)
 
 LIBRARY_LINES = 64
 
@@ -333,6 +339,7 @@ class Case:
         self.stall_flags = None
         self.source_cursor = 0
         self.last_fetch = None
+        self.head_deferred = False
 
         self.vectors = defaultdict(list)
         self.styles = {}
@@ -457,12 +464,31 @@ class Case:
         top, beats = self.last_fetch
         return (self.block.line_count - top) % 8192 >= 32 and self.beats - beats < 256
 
+    def offer(self, index, delay):
+        """The next beat is offered exactly delay edges after descriptor index is transferred."""
+        self.op(OP_OFFER, self.beats, index, delay)
+        return self.beats
+
+    def hold_check(self, index, beat, delay):
+        """A line start offered after the fetch began waits until the fetch has issued its reads.
+
+        The hold lasts at most one patch's reads. Either pixels per cycle setting is accepted.
+        """
+        windows = [HEAD_CYCLES + reads | (delay + reads) << 16 for reads in PATCH_READS]
+        self.op(OP_HOLD_CHECK, index, beat, *windows)
+
+    def taken_at(self, index, beat, delay):
+        self.op(OP_HOLD_CHECK, index, beat, delay * 0x10001, delay * 0x10001)
+
+    def defer_head(self):
+        self.head_deferred = True
+
     def line(self, source=None, beats=128, sof=False, eol=True, hold=False, repeat=1):
         source = self.next_source() if source is None else source
         self.beats_of(source, 0, beats, sof, eol, hold, repeat)
 
-    def part(self, source, first, last, sof=False, eol=False):
-        self.beats_of(source, first, last - first, sof, eol)
+    def part(self, source, first, last, sof=False, eol=False, hold=False):
+        self.beats_of(source, first, last - first, sof, eol, hold)
 
     def line_with_blobs(self, source=None, sof=False, blobs=0, ages=(16, 21)):
         source = self.next_source() if source is None else source
@@ -537,7 +563,7 @@ class Case:
         return index
 
     def _drain(self):
-        while self.block.head() is not None:
+        while self.block.head() is not None and not self.head_deferred:
             entry = self.block.head()
             allowed = self.stall_flags is None or len(self.stall_flags) > 0
             kind, word = self.block.process_head(fetch_allowed=allowed)
@@ -564,6 +590,11 @@ class Case:
                 self.fetch_estimate = max(self.time, self.fetch_estimate + ENGINE_CYCLES)
                 if self.descriptors[index]["margin"]:
                     self.margins.append((self.fetch_estimate, entry.age, self.time, index))
+
+    def release_head(self):
+        """Judge the head again after stimulus that the block sees before the head decision."""
+        self.head_deferred = False
+        self._drain()
 
     def hold_results(self, required, optional):
         """Results held: that many blobs pass the head, the later ones stay queued."""
@@ -1073,18 +1104,16 @@ def overwrite(case):
     case.cycles(300)
     case.sync()
 
-    # Accepted at age 32 with the next line start presented during the fetch: the writer holds
+    # Accepted at age 32 with the next line start offered after the fetch began: the writer holds
     for line in range(3):
         case.line(61 + line)
     case.sync()
     case.mark()
     index = case.blob(32, 60, margin=False)
-    case.op(OP_DESC_WAIT, len(case.descriptors))
-    case.cycles(3)
-    hold_beat = case.beats
+    beat = case.offer(index, 4)
     case.line(0, hold=True)
     case.release()
-    case.op(OP_HOLD_CHECK, index, hold_beat, 12, 45)
+    case.hold_check(index, beat, 4)
     case.sync()
     case.wait_results(800)
 
@@ -1092,21 +1121,70 @@ def overwrite(case):
     case.part(1, 0, 124)
     index = case.blob(31, 90, margin=False)
     case.part(1, 124, 128, eol=True)
-    hold_beat = case.beats
+    beat = case.offer(index, 4)
     case.line(2, hold=True)
     case.release()
-    case.op(OP_HOLD_CHECK, index, hold_beat, 12, 45)
+    case.hold_check(index, beat, 4)
     case.sync()
     case.wait_results(800)
 
-    # Accepted at age 32 with the line start presented in the next cycle, reading column 0
+    # Age 32 with the line start offered at the edge where the fetch starts, reading column 0:
+    # the beat is taken there and written behind the fetch's reads
     index = case.blob(32, 0, margin=False)
-    hold_beat = case.beats
-    case.line(5, hold=True)
+    beat = case.offer(index, 2)
+    case.line(3, hold=True)
     case.release()
-    case.op(OP_HOLD_CHECK, index, hold_beat, 12, 45)
+    case.taken_at(index, beat, HEAD_CYCLES)
     case.sync()
     case.wait_results(800)
+
+    # A one-beat line T+32 taken as the fetch starts: the start of line T+33 waits for the reads
+    index = case.blob(32, 0, margin=False)
+    beat = case.offer(index, 2)
+    case.part(11, 0, 1, eol=True, hold=True)
+    second = case.beats
+    case.line(12, hold=True)
+    case.release()
+    case.taken_at(index, beat, HEAD_CYCLES)
+    case.hold_check(index, second, 3)
+    case.sync()
+    case.wait_results(800)
+
+    # The same one-beat line with the stream paused after it, and a second blob one line below:
+    # its top line T+1 shares a slot with line T+33, which has not begun, so it is read intact
+    first = case.blob(32, 0, margin=False)
+    case.blob(31, 0, margin=False)
+    beat = case.offer(first, 2)
+    case.part(13, 0, 1, eol=True, hold=True)
+    case.release()
+    case.taken_at(first, beat, HEAD_CYCLES)
+    case.sync()
+    case.cycles(200)
+    case.line(14, hold=True)
+    case.release()
+    case.sync()
+    case.wait_results(800)
+
+    # Age 32 with the line start taken in the next cycle, and in the same cycle: the top line
+    # is overwritten before the head is judged, so both blobs are dropped
+    case.defer_head()
+    index = case.blob(32, 0, margin=False)
+    beat = case.offer(index, 1)
+    case.part(5, 0, 1)
+    case.release_head()
+    case.part(5, 1, 128, eol=True)
+    case.release()
+    case.taken_at(index, beat, 1)
+    case.sync()
+    case.read(DROP_STALE)
+    case.defer_head()
+    case.blob(32, 0, margin=False, same_beat=True)
+    case.part(8, 0, 1)
+    case.release_head()
+    case.part(8, 1, 128, eol=True)
+    case.release()
+    case.sync()
+    case.read(DROP_STALE)
 
     # Age 32 after the line start, and age 33: dropped on arrival
     case.part(6, 0, 2)
@@ -1118,6 +1196,29 @@ def overwrite(case):
     case.sync()
     case.cycles(200)
     case.wait_results()
+    case.read_counters()
+
+
+def writer_hold(case):
+    rng = case.rng
+    start(case, 0x0070_0080, standard_shifts(rng, 1))
+    for line in range(33):
+        case.line(line, sof=line == 0)
+    case.sync()
+
+    # Line T+32 begun as the fetch of an age-32 blob starts, then closed by a frame start
+    # during the fetch: the frame start beat begins line T+33 and waits for the reads, and
+    # the beats after it are taken without a hold
+    index = case.blob(32, 0, margin=False)
+    beat = case.offer(index, 2)
+    case.part(9, 0, 1, hold=True)
+    second = case.beats
+    case.line(10, sof=True, hold=True)
+    case.release()
+    case.taken_at(index, beat, HEAD_CYCLES)
+    case.hold_check(index, second, 3)
+    case.sync()
+    case.wait_results(800)
     case.read_counters()
 
 
@@ -1217,6 +1318,7 @@ SCENARIOS = {
     "markers": markers,
     "backpressure": backpressure,
     "overwrite": overwrite,
+    "writer_hold": writer_hold,
     "trees": trees,
     "random": random_traffic,
 }
