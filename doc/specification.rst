@@ -213,7 +213,11 @@ intact top line is about to be fetched (enabled and the fetch free). So a blob
 whose top line is intact is always read intact. The hold lasts at most one
 patch's reads (16 cycles at 16 PPC). In sustained traffic the ages stay below
 23 lines and the writer never holds. The writer accepts beats in the middle
-of a line without a hold.
+of a line without a hold. The one exception is a ``pix_sof`` beat that closes
+a partial line and so begins a line that the hold covers: ``pix_ready`` cannot
+know in advance that the next beat carries ``pix_sof``, so the writer takes
+that beat, keeps it in its input register and holds ``pix_ready`` low until
+the fetch has issued its reads.
 
 Fetch
 -----

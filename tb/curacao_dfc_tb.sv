@@ -228,6 +228,7 @@ module curacao_dfc_tb;
   int worst_latency = -1;
   int latency_probes = 0;
   int res_mode = 1;
+  int res_run = 0;
 
   // Descriptor record fields
   function automatic int descriptor_after(input int index);
@@ -466,7 +467,16 @@ module curacao_dfc_tb;
       case (res_mode)
         0: res_ready = 1'b0;
         1: res_ready = 1'b1;
-        default: res_ready = next_random() % 5 < 3;
+        2: res_ready = next_random() % 5 < 3;
+        default: begin
+          // Long stalls, so that results wait in both buffer entries
+          if (res_run > 0) begin
+            res_run--;
+          end else begin
+            res_ready = !res_ready;
+            res_run = res_ready ? int'(next_random() % 40) : 20 + int'(next_random() % 120);
+          end
+        end
       endcase
     end
   end

@@ -70,6 +70,7 @@ RESET_READ_AFTER = 0x2
 RES_LOW = 0
 RES_HIGH = 1
 RES_RANDOM = 2
+RES_STALLS = 3
 
 NO_BEAT = 0xFFFFFF
 
@@ -172,6 +173,10 @@ def make_library(rng):
     return [[dfc.beat_word(pixels[4 * beat:4 * beat + 4]) for beat in range(128)] for pixels in lines]
 
 
+def library_pixels(words):
+    return [(words[x // 4] >> 8 * (x % 4)) & 0xFF for x in range(512)]
+
+
 # Tree images
 
 def leaf_word(rng, cls, score):
@@ -252,9 +257,34 @@ def build_tree(rng, features, vectors, max_reads, split_chance, depth_error=Fals
     return words
 
 
+def exact_image(rng, vector):
+    """Each tree checks two entries of one vector: below, equal to or above its value."""
+    image = [None] * 1024
+    for tree in range(16):
+        words = [None] * 64
+        offset = 0
+        free = 1
+        for feature in (2 * tree, 2 * tree + 1):
+            value = vector[feature]
+            words[offset] = internal_word(rng, feature, value, free)
+            words[free] = leaf_word(rng, tree % 4, -1 - feature)
+            offset = free + 1
+            free += 2
+            if value < 0xFFFF:
+                words[offset] = internal_word(rng, feature, value + 1, free)
+                words[free + 1] = leaf_word(rng, (tree + 1) % 4, 40 + feature)
+                offset = free
+                free += 2
+        words[offset] = leaf_word(rng, (tree + 2) % 4, tree + 1)
+        image[tree * 64:tree * 64 + 64] = words
+    return image
+
+
 def design_image(rng, vectors, style):
     """Tree image of 1024 words, None where no walk reads."""
     vectors = vectors or [[0] * 32]
+    if style == "exact":
+        return exact_image(rng, vectors[0])
     features = FeatureCycle(rng)
     image = []
     for tree in range(16):
@@ -1044,6 +1074,16 @@ def backpressure(case):
     case.wait_results()
     case.res_ready(RES_HIGH)
 
+    # Long result stalls in traffic
+    case.res_ready(RES_STALLS)
+    case.mark()
+    for line in range(12):
+        case.line_with_blobs(blobs=1)
+    case.release()
+    case.sync()
+    case.wait_results()
+    case.res_ready(RES_HIGH)
+
     # Results held past a wrap of the line count: the held blobs are dropped and counted
     case.read(DROP_STALE)
     case.hold_results(2, 2)
@@ -1256,6 +1296,28 @@ def trees(case):
         case.blob(17)
         case.wait_results()
     case.sync()
+    case.read_counters()
+
+    # Exact checks of single patches, each with the smallest shifts that do not saturate and
+    # an image that compares every entry with the blob's own value
+    threshold = 0x0040_0020
+    for number, (band, col) in enumerate(((3, 33), (1, 70), (2, 45), (1, 126), (3, 2))):
+        lines = [library_pixels(case.library[16 * band + y]) for y in range(16)]
+        patch, _ = dfc.patch_of(lines, col)
+        raw = dfc.features(patch, threshold & 0xFF, threshold >> 16)
+        shifts = [max(value.bit_length() - 16, 0) for value in raw]
+        case.write(CONTROL, 0, dfc.STATUS_DONE)
+        case.idle_wait()
+        case.configure(threshold, shifts)
+        case.load_trees(f"exact{number}", "exact")
+        case.write(CONTROL, 1, dfc.STATUS_DONE)
+        case.mark()
+        for y in range(16):
+            case.line(16 * band + y)
+        case.release()
+        case.blob(16, col)
+        case.sync()
+        case.wait_results()
     case.read_counters()
 
 
