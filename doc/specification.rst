@@ -58,7 +58,7 @@ Data flow
    * - ``dfc_feat_hog``
      - gradients, eight orientation bins and their summaries
    * - ``dfc_feature_vector``
-     - per-entry scaling and the double-buffered vector of 32 entries
+     - per-entry scaling and the vector of 32 entries for the engine
    * - ``dfc_tree_engine``
      - four tree walkers on two tree banks, class sums and argmax
    * - ``dfc_result``
@@ -76,8 +76,9 @@ Data flow
 The sizing parameter ``PIXELS_PER_CYCLE`` (PPC) sets the width of the feature
 datapath. With 16 the fetch delivers one 4x4 tile per cycle and a patch takes
 16 cycles. With 8 it delivers a 4x2 half tile per cycle and a patch takes 32
-cycles. The function is the same for both values, and the chosen value is given
-in the README with the cell counts that decided it.
+cycles. The function is the same for both values. The block is built with 8,
+the value whose sky130 cell count lies nearest the planned 36,000 cells (the
+counts are in the sizing run record).
 
 Line buffer
 -----------
@@ -395,8 +396,9 @@ Scaling and the vector
 
 Entry ``e`` is scaled by its own 4-bit shift ``s_e`` from the ``SCALE``
 registers: ``f_e = min(raw_e >> s_e, 65535)``. The 32 scaled entries form the
-feature vector. The vector is double-buffered: the back buffer collects blob
-``n+1`` while the tree engine reads blob ``n`` from the front buffer. The
+feature vector. The vector is double-buffered. The feature units' own raw
+registers form the back buffer: they hold blob ``n+1`` while the tree engine
+reads blob ``n`` from the front buffer, which holds the scaled entries. The
 tag and the clip flag travel with the vector.
 
 Tree engine
@@ -528,7 +530,7 @@ Latency is counted from the cycle in which a descriptor is transferred to the
 first cycle of ``res_valid`` for its result, with the patch complete, the
 queue empty, the engine idle, ``res_ready`` high and the block enabled.
 
-.. list-table:: Latency at 16 PPC
+.. list-table:: Latency at 8 PPC
    :header-rows: 1
    :widths: 60 40
 
@@ -536,23 +538,26 @@ queue empty, the engine idle, ``res_ready`` high and the block enabled.
      - Cycles
    * - queue entry and head decision
      - 2
-   * - fetch reads of 16 slices
-     - 16
-   * - read capture, pair select and rotation
-     - 3
-   * - feature drain and gradient lag
-     - 8
-   * - scaling and hand-off to the front buffer
-     - 2
+   * - read address, bank read, capture, pair select and rotation of the
+       first slice
+     - 5
+   * - the other 31 slices
+     - 31
+   * - feature drain and gradient lag, to the last unit's done
+     - 5
+   * - vector hand-off (the front buffer fills in the engine's first cycle)
+     - 1
    * - tree engine
      - 48
-   * - last leaf, class sums, argmax and output register
-     - 3
+   * - last leaf, class sums and argmax into the result register
+     - 2
    * - total (limit 96)
-     - 82
+     - 94
 
-At 8 PPC the fetch takes 32 cycles, so the total rises by 16 to about 98, over
-the limit of 96 unless the feature drain shrinks.
+At 16 PPC the other slices take 15 cycles instead of 31, and the total is 78.
+The totals are those of the top-level testbench's latency run
+(``+test=latency``) on the RTL, and the steps come from a trace of the same
+run.
 
 Clocks, resets and modes
 ------------------------
@@ -573,7 +578,7 @@ in its own domain, two cycles after the port rises. With ``test_mode`` high
 the synchronizer is bypassed, so the reset port drives the flops directly.
 
 Clock gates from ``dfc_clock_gate`` serve register groups with one enable:
-the queue entries, the vector buffers, the result buffer entries and the
+the queue entries, the vector's front buffer, the result buffer entries and the
 configuration registers. Their test enable is ``scan_en``.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are high and both clocks run at
@@ -644,18 +649,20 @@ Fetch to feature units
      - 12, 1
      - with ``slice_first``, to the feature vector
 
-Each feature unit gives its raw entries in registers that hold until its next
-``done`` pulse. The feature vector collects the four units' entries, scales
-them and writes the back buffer. It tells the fetch when a new patch may
-start (``patch_ready``).
+Each feature unit raises ``done`` in the cycle in which its raw registers
+load. The new entries appear one cycle later and hold until the next load. The
+feature vector waits for all four units, scales the entries into its front
+buffer once the engine has released it, and tells the fetch when a new patch
+may start (``patch_ready``).
 
 Vector to tree engine
 ~~~~~~~~~~~~~~~~~~~~~
 
-``vec_valid`` shows a full front buffer (``vec_features``, 32 x 16 bits, entry
-``e`` in bits ``16e+15:16e``, with ``vec_tag`` and ``vec_clip``). The engine
-pulses ``vec_release`` when it no longer needs the front buffer, which lets
-the back buffer move to the front.
+``vec_valid`` shows a vector for the engine (``vec_features``, 32 x 16 bits,
+entry ``e`` in bits ``16e+15:16e``, with ``vec_tag`` and ``vec_clip``). It may
+rise one cycle before the front buffer holds the entries, because the engine
+reads the tree roots first and selects a feature from its third cycle on. The
+engine pulses ``vec_release`` when it no longer needs the front buffer.
 
 Tree engine to result
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 // Curacao-DFC top level
 module curacao_dfc #(
-  parameter int PIXELS_PER_CYCLE = 16
+  parameter int PIXELS_PER_CYCLE = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -111,7 +111,6 @@ module dfc_feat_contrast
       block_valid <= 1'b0;
       block_first <= 1'b0;
       closing <= '0;
-      done <= 1'b0;
     end else begin
       group_valid <= slice_valid;
       group_first <= slice_valid & slice_first;
@@ -119,9 +118,12 @@ module dfc_feat_contrast
       block_valid <= group_valid;
       block_first <= group_first;
       closing <= {closing[2:0], group_last};
-      done <= closing[3];
     end
   end
+
+  // Done goes out with the load of the raw entries, one cycle ahead of their
+  // new values, which the feature vector takes a cycle after the last done.
+  assign done = closing[3];
 
   // Lane stage: pair minima and maxima, group sums and squares in carry-save form
   logic [7:0]  pair_min [PAIRS];

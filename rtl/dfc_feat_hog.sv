@@ -28,8 +28,6 @@ module dfc_feat_hog
   localparam int IDXW = $clog2(SLICES);
   localparam int LAST_SLICE_ROW = SLICES / 4 - 1;
   localparam int DRAIN_UNITS = (ROWS - 1 < 2) ? ROWS - 1 : 2;
-  localparam int PARTS = PPC / 8;
-  localparam int COUNT_WIDTH = $clog2(PPC + 1);
 
   // Delay line
   // Rows ROWS-2 and ROWS-1 of a slice are kept for four cycles (bottom row
@@ -191,40 +189,7 @@ module dfc_feat_hog
     unit_valid[ROWS-1] = delayed_valid[4];
   end
 
-  // Differences
-  logic [7:0] abs_gx [PPC];
-  logic [7:0] abs_gy [PPC];
-  logic       neg_gx [PPC];
-  logic       neg_gy [PPC];
-  logic       difference_valid [ROWS];
-  logic       difference_last;
-
-  for (genvar lane = 0; lane < PPC; lane++) begin : difference
-    localparam int UNIT = lane / 4;
-    localparam int X = lane % 4;
-    logic [7:0] east;
-    logic [7:0] west;
-
-    assign east = (X == 3) ? right[UNIT] : center[UNIT][(X+1)%4];
-    assign west = (X == 0) ? left[UNIT] : center[UNIT][(X+3)%4];
-
-    always_ff @(posedge clk) begin
-      neg_gx[lane] <= east < west;
-      neg_gy[lane] <= below[UNIT][X] < above[UNIT][X];
-      if (east < west) begin
-        abs_gx[lane] <= west - east;
-      end else begin
-        abs_gx[lane] <= east - west;
-      end
-      if (below[UNIT][X] < above[UNIT][X]) begin
-        abs_gy[lane] <= above[UNIT][X] - below[UNIT][X];
-      end else begin
-        abs_gy[lane] <= below[UNIT][X] - above[UNIT][X];
-      end
-    end
-  end
-
-  // Magnitude, bin and pair magnitude
+  // Gradients, magnitude and bin
   // An invalid lane gets a zero magnitude, so the sums below need no valid
   // term. The magnitudes are reset because the accumulators take their sums
   // without a valid flag. Each pair of lanes also gets the sum of its two
@@ -232,14 +197,30 @@ module dfc_feat_hog
   logic [8:0] magnitude [PPC];
   logic [7:0] bin_select [PPC];
   logic [9:0] pair_magnitude [PPC/2];
+  logic [7:0] abs_gx [PPC];
+  logic [7:0] abs_gy [PPC];
   logic       magnitude_last;
 
-  for (genvar lane = 0; lane < PPC; lane++) begin : magnitude_stage
+  for (genvar lane = 0; lane < PPC; lane++) begin : gradient
+    localparam int UNIT = lane / 4;
+    localparam int X = lane % 4;
+    logic [7:0] east;
+    logic [7:0] west;
+    logic       neg_gx;
+    logic       neg_gy;
+
+    assign east = (X == 3) ? right[UNIT] : center[UNIT][(X+1)%4];
+    assign west = (X == 0) ? left[UNIT] : center[UNIT][(X+3)%4];
+    assign neg_gx = east < west;
+    assign neg_gy = below[UNIT][X] < above[UNIT][X];
+    assign abs_gx[lane] = neg_gx ? west - east : east - west;
+    assign abs_gy[lane] = neg_gy ? above[UNIT][X] - below[UNIT][X] : below[UNIT][X] - above[UNIT][X];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         magnitude[lane] <= '0;
-      end else if (difference_valid[lane/4]) begin
-        magnitude[lane] <= abs_gx[lane] + abs_gy[lane];
+      end else if (unit_valid[UNIT]) begin
+        magnitude[lane] <= 9'(abs_gx[lane]) + 9'(abs_gy[lane]);
       end else begin
         magnitude[lane] <= '0;
       end
@@ -247,7 +228,7 @@ module dfc_feat_hog
 
     // The bin is kept one-hot so that the bin sums start without a decoder
     always_ff @(posedge clk) begin
-      bin_select[lane] <= 8'b1 << {neg_gy[lane], neg_gx[lane], abs_gy[lane] > abs_gx[lane]};
+      bin_select[lane] <= 8'b1 << {neg_gy, neg_gx, abs_gy[lane] > abs_gx[lane]};
     end
   end
 
@@ -255,7 +236,7 @@ module dfc_feat_hog
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pair_magnitude[pair] <= '0;
-      end else if (difference_valid[pair/2]) begin
+      end else if (unit_valid[pair/2]) begin
         pair_magnitude[pair] <= 10'(abs_gx[2*pair]) + 10'(abs_gy[2*pair]) + 10'(abs_gx[2*pair+1]) + 10'(abs_gy[2*pair+1]);
       end else begin
         pair_magnitude[pair] <= '0;
@@ -263,18 +244,17 @@ module dfc_feat_hog
     end
   end
 
-  // Bin sums of eight lanes and strong-edge count
+  // Accumulators, cleared by the first slice of a patch
   // A pair adds its pair magnitude to a bin that holds both lanes, and the
   // magnitude of one lane to a bin that holds only that lane.
-  logic [11:0]            bin_total [8][PARTS];
-  logic [11:0]            magnitude_total [PARTS];
-  logic [COUNT_WIDTH-1:0] strong_total;
-  logic [11:0]            bin_sum [8][PARTS];
-  logic [11:0]            magnitude_sum [PARTS];
-  logic [COUNT_WIDTH-1:0] strong_sum;
-  logic                   partial_last;
-
-  logic [9:0] pair_term [8][PPC/2];
+  logic [9:0]  pair_term [8][PPC/2];
+  logic [16:0] histogram [8];
+  logic [16:0] total;
+  logic [8:0]  strong_count;
+  logic        accumulate_last;
+  logic [16:0] histogram_next [8];
+  logic [16:0] total_next;
+  logic [8:0]  strong_next;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -290,52 +270,19 @@ module dfc_feat_hog
         end
       end
     end
-    for (int part = 0; part < PARTS; part++) begin
-      for (int b = 0; b < 8; b++) begin
-        bin_total[b][part] = '0;
-        for (int pair = 4 * part; pair < 4 * part + 4; pair++) begin
-          bin_total[b][part] = bin_total[b][part] + 12'(pair_term[b][pair]);
-        end
-      end
-      magnitude_total[part] = '0;
-      for (int pair = 4 * part; pair < 4 * part + 4; pair++) begin
-        magnitude_total[part] = magnitude_total[part] + 12'(pair_magnitude[pair]);
-      end
-    end
-    strong_total = '0;
-    for (int lane = 0; lane < PPC; lane++) begin
-      strong_total = strong_total + COUNT_WIDTH'(magnitude[lane] > th_edge);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int part = 0; part < PARTS; part++) begin
-      for (int b = 0; b < 8; b++) begin
-        bin_sum[b][part] <= bin_total[b][part];
-      end
-      magnitude_sum[part] <= magnitude_total[part];
-    end
-    strong_sum <= strong_total;
-  end
-
-  // Accumulators, cleared by the first slice of a patch
-  logic [16:0] histogram [8];
-  logic [16:0] total;
-  logic [8:0]  strong_count;
-  logic        accumulate_last;
-  logic [16:0] histogram_next [8];
-  logic [16:0] total_next;
-
-  always_comb begin
     for (int b = 0; b < 8; b++) begin
       histogram_next[b] = histogram[b];
-      for (int part = 0; part < PARTS; part++) begin
-        histogram_next[b] = histogram_next[b] + 17'(bin_sum[b][part]);
+      for (int pair = 0; pair < PPC / 2; pair++) begin
+        histogram_next[b] = histogram_next[b] + 17'(pair_term[b][pair]);
       end
     end
     total_next = total;
-    for (int part = 0; part < PARTS; part++) begin
-      total_next = total_next + 17'(magnitude_sum[part]);
+    for (int pair = 0; pair < PPC / 2; pair++) begin
+      total_next = total_next + 17'(pair_magnitude[pair]);
+    end
+    strong_next = strong_count;
+    for (int lane = 0; lane < PPC; lane++) begin
+      strong_next = strong_next + 9'(magnitude[lane] > th_edge);
     end
   end
 
@@ -351,7 +298,7 @@ module dfc_feat_hog
         histogram[b] <= histogram_next[b];
       end
       total <= total_next;
-      strong_count <= strong_count + 9'(strong_sum);
+      strong_count <= strong_next;
     end
   end
 
@@ -426,31 +373,23 @@ module dfc_feat_hog
     end
     if (rst_n && slice_valid && slice_first) begin
       assert (!delayed_valid[1] && !delayed_valid[2] && !delayed_valid[3] && !delayed_valid[4]
-              && !difference_last && !magnitude_last && !partial_last && !accumulate_last);
+              && !magnitude_last && !accumulate_last);
     end
   end
 
   // Control pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int unit = 0; unit < ROWS; unit++) begin
-        difference_valid[unit] <= 1'b0;
-      end
-      difference_last <= 1'b0;
       magnitude_last <= 1'b0;
-      partial_last <= 1'b0;
       accumulate_last <= 1'b0;
-      done <= 1'b0;
     end else begin
-      for (int unit = 0; unit < ROWS; unit++) begin
-        difference_valid[unit] <= unit_valid[unit];
-      end
-      difference_last <= delayed_last[4-DRAIN_UNITS];
-      magnitude_last <= difference_last;
-      partial_last <= magnitude_last;
-      accumulate_last <= partial_last;
-      done <= accumulate_last;
+      magnitude_last <= delayed_last[4-DRAIN_UNITS];
+      accumulate_last <= magnitude_last;
     end
   end
+
+  // Done goes out with the load of the raw entries, one cycle ahead of their
+  // new values, which the feature vector takes a cycle after the last done.
+  assign done = accumulate_last;
 
 endmodule

@@ -121,16 +121,18 @@ module dfc_feat_moments
       slice_sum_valid <= 1'b0;
       slice_sum_last <= 1'b0;
       closing <= '0;
-      done <= 1'b0;
     end else begin
       column_valid <= slice_valid;
       column_last <= slice_valid & slice_last;
       slice_sum_valid <= column_valid;
       slice_sum_last <= column_last;
       closing <= {closing[0], slice_sum_last};
-      done <= closing[1];
     end
   end
+
+  // Done goes out with the load of the raw entries, one cycle ahead of their
+  // new values, which the feature vector takes a cycle after the last done.
+  assign done = closing[1];
 
   always_ff @(posedge clk) begin
     column_index <= slice_index;

@@ -39,7 +39,6 @@ module dfc_feat_shape
       summary_valid <= 1'b0;
       summary_first <= 1'b0;
       summary_last <= 1'b0;
-      done <= 1'b0;
     end else begin
       mask_valid <= slice_valid;
       mask_first <= slice_valid & slice_first;
@@ -47,9 +46,12 @@ module dfc_feat_shape
       summary_valid <= mask_valid;
       summary_first <= mask_first;
       summary_last <= mask_last;
-      done <= summary_last;
     end
   end
+
+  // Done goes out with the load of the raw entries, one cycle ahead of their
+  // new values, which the feature vector takes a cycle after the last done.
+  assign done = summary_last;
 
   always_ff @(posedge clk) begin
     mask_index <= slice_index;

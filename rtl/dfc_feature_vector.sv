@@ -1,11 +1,11 @@
 // Scaling and the double-buffered feature vector
 //
-// The four units hold their raw entries from their done pulse, so we wait for
-// the last of the four and then scale all 32 entries into the back buffer in
-// one write. The back buffer moves to the front once the tree engine releases
-// the front, possibly in the cycle of the release. A new patch may start only
-// when the back buffer is empty and no patch is in the units, so the units
-// never hold two patches.
+// Each unit raises done in the cycle in which its raw registers load, and
+// holds the new entries until its next done, so those registers serve as the
+// back buffer. Once the last unit is done and the engine has released the
+// front buffer, we raise vec_valid and scale all 32 entries into the front
+// buffer in the next cycle. That is early enough because the engine reads the
+// tree roots first and selects features only from its third cycle.
 module dfc_feature_vector
   import dfc_pkg::*;
 (
@@ -34,43 +34,46 @@ module dfc_feature_vector
   output logic                                    busy
 );
 
-  // Patch in flight
+  // Patch in flight, closed and held in the units, then claimed by the front
   logic       in_flight;
+  logic       closed;
+  logic       claimed;
   logic [3:0] unit_done;
   logic [3:0] done_now;
-  logic       back_write;
-  logic       back_full;
+  logic       closing;
+  logic       front_free;
   logic       front_load;
 
   assign done_now = {done_hog, done_moments, done_shape, done_contrast};
-  assign back_write = in_flight & ((unit_done | done_now) == 4'hf);
-  assign front_load = back_full & (!vec_valid | vec_release);
-  assign patch_ready = !in_flight & !back_full;
-  assign busy = in_flight | back_full | vec_valid;
+  assign closing = in_flight & !closed & ((unit_done | done_now) == 4'hf);
+  assign front_free = !vec_valid | vec_release;
+  assign front_load = closed & (claimed | front_free);
+  assign patch_ready = !in_flight;
+  assign busy = in_flight | vec_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_flight <= 1'b0;
+      closed <= 1'b0;
+      claimed <= 1'b0;
       unit_done <= '0;
-      back_full <= 1'b0;
       vec_valid <= 1'b0;
     end else begin
       if (slice_valid && slice_first) begin
         in_flight <= 1'b1;
-      end else if (back_write) begin
+      end else if (front_load) begin
         in_flight <= 1'b0;
       end
-      if (back_write) begin
+      if (front_load) begin
+        closed <= 1'b0;
+        claimed <= 1'b0;
         unit_done <= '0;
       end else begin
+        closed <= closed | closing;
+        claimed <= claimed | (closing & front_free);
         unit_done <= unit_done | done_now;
       end
-      if (back_write) begin
-        back_full <= 1'b1;
-      end else if (front_load) begin
-        back_full <= 1'b0;
-      end
-      if (front_load) begin
+      if ((closing && front_free) || front_load) begin
         vec_valid <= 1'b1;
       end else if (vec_release) begin
         vec_valid <= 1'b0;
@@ -78,13 +81,17 @@ module dfc_feature_vector
     end
   end
 
-  // A patch starts only on patch_ready, and every done belongs to it
+  // A patch starts only on patch_ready, and every done belongs to it. A
+  // claimed front buffer is loaded in the engine's first cycle at the latest.
   always_ff @(posedge clk) begin
     if (rst_n && slice_valid && slice_first) begin
       assert (patch_ready);
     end
     if (rst_n && done_now != '0) begin
-      assert (in_flight);
+      assert (in_flight && !closed && (unit_done & done_now) == '0);
+    end
+    if (rst_n && claimed) begin
+      assert (front_load && !vec_release);
     end
   end
 
@@ -102,30 +109,14 @@ module dfc_feature_vector
         (shifted[RAW_WIDTH-1:FEATURE_WIDTH] != '0) ? '1 : shifted[FEATURE_WIDTH-1:0];
   end
 
-  // Back buffer
-  // The tag and clip flag go straight into the back buffer at the first
-  // slice, which is free then because a patch starts only with the back buffer
-  // empty.
-  logic                                   back_clock;
-  logic [FEATURE_COUNT*FEATURE_WIDTH-1:0] back_features;
-  logic [11:0]                            back_tag;
-  logic                                   back_clip;
-
-  dfc_clock_gate u_back_gate (
-    .clk         (clk),
-    .enable      (back_write),
-    .test_enable (scan_en),
-    .gated_clk   (back_clock)
-  );
-
-  always_ff @(posedge back_clock) begin
-    back_features <= scaled;
-  end
+  // Tag and clip flag of the patch in the units
+  logic [11:0] patch_tag_held;
+  logic        patch_clip_held;
 
   always_ff @(posedge clk) begin
     if (slice_valid && slice_first) begin
-      back_tag <= patch_tag;
-      back_clip <= patch_clip;
+      patch_tag_held <= patch_tag;
+      patch_clip_held <= patch_clip;
     end
   end
 
@@ -140,9 +131,9 @@ module dfc_feature_vector
   );
 
   always_ff @(posedge front_clock) begin
-    vec_features <= back_features;
-    vec_tag <= back_tag;
-    vec_clip <= back_clip;
+    vec_features <= scaled;
+    vec_tag <= patch_tag_held;
+    vec_clip <= patch_clip_held;
   end
 
 endmodule

@@ -3,7 +3,8 @@
 // cycles and walker B on odd ones. A node takes two cycles, the bank read and
 // then the feature select, compare and next-address select, which drives the
 // bank address pins without a register. Leaves add their scores to four class
-// sums, and the argmax goes to the result buffer after the last leaf.
+// sums, and the argmax of the sums with the last leaves added goes straight to
+// the result buffer in the cycle of the last leaf.
 module dfc_tree_engine (
   input  logic         clk,
   input  logic         rst_n,
@@ -110,7 +111,7 @@ module dfc_tree_engine (
     end
   end
 
-  assign busy = running || end_stage1 || end_stage2 || result_pending;
+  assign busy = running || end_stage1 || end_stage2;
 
   // Configuration access
   logic       cfg_bank;
@@ -142,6 +143,9 @@ module dfc_tree_engine (
   assign cfg_tree_rdata = node_word[cfg_bank_stage2];
 
   // Walkers and bank ports
+  // The first feature select comes in the third cycle of a blob, after the
+  // root reads, so the vector may fill the front buffer up to a cycle after
+  // it raises vec_valid. An earlier select would need the vector changed too.
   logic [1:0]       leaf;
   logic [1:0]       depth_error;
   logic [1:0][1:0]  leaf_class;
@@ -186,7 +190,8 @@ module dfc_tree_engine (
   // Class sums
   // A 12-bit ripple carry is too slow at the slow corner, so the three
   // addends are first compressed to two and then added in two halves, with
-  // the upper half carry-selected.
+  // the upper half carry-selected. The sums restart from zero in the cycle
+  // after a result, when the first leaves of a following blob can arrive.
   logic [3:0][11:0] class_sum;
   logic [3:0][11:0] sum_next;
 
@@ -242,10 +247,10 @@ module dfc_tree_engine (
   logic [1:0]         best;
   logic               tie;
 
-  assign s0 = class_sum[0];
-  assign s1 = class_sum[1];
-  assign s2 = class_sum[2];
-  assign s3 = class_sum[3];
+  assign s0 = sum_next[0];
+  assign s1 = sum_next[1];
+  assign s2 = sum_next[2];
+  assign s3 = sum_next[3];
 
   assign win[0] = s0 >= s1 && s0 >= s2 && s0 >= s3;
   assign win[1] = s1 > s0 && s1 >= s2 && s1 >= s3;
@@ -257,7 +262,7 @@ module dfc_tree_engine (
             || (win[1] && (s1 == s2 || s1 == s3))
             || (win[2] && s2 == s3);
 
-  assign result_valid = result_pending;
-  assign result_word = {class_sum[3], class_sum[2], class_sum[1], class_sum[0], result_clip, tie, best, result_tag};
+  assign result_valid = end_stage2;
+  assign result_word = {sum_next[3], sum_next[2], sum_next[1], sum_next[0], result_clip, tie, best, result_tag};
 
 endmodule
