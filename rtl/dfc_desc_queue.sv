@@ -1,9 +1,9 @@
 // Descriptor queue. A descriptor is registered at the port together with the
-// frame start that its line index falls in, as the writer stood before the
-// transfer. In the next cycle its top line and age are formed and it takes one
-// of 16 entries, or it is dropped when no frame start fits. Entries leave in
-// order from the head, and each entry's age counts completed lines and
-// saturates at 63.
+// writer's line count and frame starts as they stood before the transfer. In
+// the next cycle its frame, top line and age are formed from these registers,
+// and it takes one of 16 entries, or it is dropped when no frame start fits.
+// Entries leave in order from the head, and each entry's age counts completed
+// lines and saturates at 63.
 module dfc_desc_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,37 +34,21 @@ module dfc_desc_queue (
   output logic        queue_full
 );
 
-  // Frame of the line index. A top line 63 or more lines back is marked far
-  // here. The 13-bit difference formed a cycle later would wrap for a line
-  // near the start of a frame of almost 8192 lines.
+  // Descriptor register. The descriptor arrives late in the cycle, so it is
+  // only registered here, and the writer's state of the same cycle is
+  // registered beside it for the frame lookup in the next cycle.
   logic        take;
-  logic [12:0] line_index;
-  logic [12:0] current_lines;
-  logic [12:0] previous_lines;
-  logic        in_current;
-  logic        in_previous;
-  logic [14:0] current_limit;
-  logic [14:0] previous_limit;
-  logic        far_current;
-  logic        far_previous;
+  logic        pending_valid;
+  logic [31:0] pending_desc;
+  logic [12:0] pending_current_lines;
+  logic [12:0] pending_previous_lines;
+  logic [12:0] pending_frame_cur;
+  logic [12:0] pending_frame_prev;
+  logic        pending_cur_valid;
+  logic        pending_prev_valid;
+  logic [1:0]  pending_count_low;
 
   assign take = desc_valid && desc_ready;
-  assign line_index = desc_data[19:7];
-  assign current_lines = line_count - frame_cur;
-  assign previous_lines = frame_cur - frame_prev;
-  assign in_current = frame_cur_valid && line_index <= current_lines;
-  assign in_previous = frame_prev_valid && line_index < previous_lines;
-  assign current_limit = {2'd0, current_lines} - 15'd63;
-  assign previous_limit = {2'd0, current_lines} + {2'd0, previous_lines} - 15'd63;
-  assign far_current = !current_limit[14] && {2'd0, line_index} <= current_limit;
-  assign far_previous = !previous_limit[14] && {2'd0, line_index} <= previous_limit;
-
-  // Descriptor register
-  logic        pending_valid;
-  logic        pending_found;
-  logic        pending_far;
-  logic [12:0] pending_base;
-  logic [31:0] pending_desc;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,28 +59,59 @@ module dfc_desc_queue (
   end
 
   always_ff @(posedge clk) begin
-    pending_found <= in_current || in_previous;
-    pending_far <= in_current ? far_current : far_previous;
-    pending_base <= in_current ? frame_cur : frame_prev;
     pending_desc <= desc_data;
+    pending_current_lines <= line_count - frame_cur;
+    pending_previous_lines <= frame_cur - frame_prev;
+    pending_frame_cur <= frame_cur;
+    pending_frame_prev <= frame_prev;
+    pending_cur_valid <= frame_cur_valid;
+    pending_prev_valid <= frame_prev_valid;
+    pending_count_low <= line_count[1:0];
   end
 
-  // Top line and age. A line completed in this cycle is counted here, since
-  // the entry misses this cycle's aging.
+  // Frame of the line index. The distance back into the previous frame is
+  // kept to 14 bits, because two frames together can span more than 8192
+  // lines.
+  logic [12:0] line_index;
+  logic        in_current;
+  logic        in_previous;
+  logic        found;
+  logic [12:0] current_distance;
+  logic [13:0] previous_distance;
+  logic [13:0] distance;
   logic [12:0] top_line;
-  logic [12:0] distance;
-  logic [5:0]  distance_clipped;
+
+  assign line_index = pending_desc[19:7];
+  assign in_current = pending_cur_valid && line_index <= pending_current_lines;
+  assign in_previous = pending_prev_valid && line_index < pending_previous_lines;
+  assign found = in_current || in_previous;
+  assign current_distance = pending_current_lines - line_index;
+  assign previous_distance = {1'b0, pending_current_lines} + {1'b0, pending_previous_lines} - {1'b0, line_index};
+  assign distance = in_current ? {1'b0, current_distance} : previous_distance;
+  assign top_line = in_current ? pending_frame_cur + line_index : pending_frame_prev + line_index;
+
+  // Age at the write. The writer completes at most two lines at an edge, so
+  // the low two bits of its count give the lines completed at the transfer
+  // edge. A line completed in this cycle is counted as well, since the entry
+  // misses this cycle's aging. line_done follows the pixel port late in the
+  // cycle and only selects between two ages. Both are kept as nets, because
+  // synthesis would otherwise fold the select into an adder's carry chain.
+  logic [1:0]  lines_completed;
+  logic [14:0] age_wide;
+  (* keep *) logic [5:0] age_clipped;
+  (* keep *) logic [5:0] age_clipped_advanced;
   logic [5:0]  age_start;
   logic        write;
 
-  assign top_line = pending_base + pending_desc[19:7];
-  assign distance = line_count - top_line;
-  assign distance_clipped = (pending_far || distance > 13'd63) ? 6'd63 : distance[5:0];
-  assign age_start = distance_clipped + {5'd0, line_done && distance_clipped != 6'd63};
-  assign write = pending_valid && pending_found;
+  assign lines_completed = line_count[1:0] - pending_count_low;
+  assign age_wide = {1'b0, distance} + {13'd0, lines_completed};
+  assign age_clipped = age_wide > 15'd63 ? 6'd63 : age_wide[5:0];
+  assign age_clipped_advanced = age_wide > 15'd62 ? 6'd63 : age_wide[5:0] + 6'd1;
+  assign age_start = line_done ? age_clipped_advanced : age_clipped;
+  assign write = pending_valid && found;
 
   assign count_desc_in = pending_valid;
-  assign count_drop_unresolved = pending_valid && !pending_found;
+  assign count_drop_unresolved = pending_valid && !found;
 
   // Pointers and occupancy
   logic [3:0] write_pointer;
@@ -116,7 +131,7 @@ module dfc_desc_queue (
       write_pointer <= write_pointer + {3'd0, write};
       read_pointer <= read_pointer + {3'd0, head_pop};
       count <= count_next;
-      desc_ready <= {1'b0, count_next} + {5'd0, take} < 6'd16;
+      desc_ready <= take ? count_next < 5'd15 : count_next < 5'd16;
     end
   end
 
@@ -130,7 +145,11 @@ module dfc_desc_queue (
     logic [31:0] data;
     logic [5:0]  age;
 
+    // Kept as a net, so that line_done stays out of the adder
+    (* keep *) logic [5:0] age_advanced;
+
     assign selected = write && write_pointer == 4'(entry);
+    assign age_advanced = age == 6'd63 ? age : age + 6'd1;
 
     dfc_clock_gate u_clock_gate (
       .clk         (clk),
@@ -146,8 +165,8 @@ module dfc_desc_queue (
     always_ff @(posedge clk) begin
       if (selected) begin
         age <= age_start;
-      end else if (line_done && age != 6'd63) begin
-        age <= age + 6'd1;
+      end else if (line_done) begin
+        age <= age_advanced;
       end
     end
 

@@ -34,44 +34,55 @@ module dfc_line_writer (
   output logic        count_long_line
 );
 
-  // Beat position
+  // Beat position. The port inputs arrive late in the cycle, so the sums are
+  // formed from registers alone and the markers only select among them. The
+  // sums are kept as nets, because synthesis would otherwise fold the selects
+  // back into their carry chains.
   logic        take;
   logic        close;
+  (* keep *) logic [12:0] line_plus_one;
+  (* keep *) logic [12:0] line_plus_two;
   logic [12:0] beat_line;
   logic [7:0]  beat_index;
   logic        stored;
   logic [7:0]  beats;
+  logic [7:0]  beats_advanced;
   logic        long_line;
 
   assign take = pix_valid && pix_ready;
   assign close = pix_sof && line_begun;
-  assign beat_line = close ? line_count + 13'd1 : line_count;
+  assign line_plus_one = line_count + 13'd1;
+  assign line_plus_two = line_count + 13'd2;
+  assign beat_line = close ? line_plus_one : line_count;
   assign beat_index = pix_sof ? 8'd0 : beats;
+  assign beats_advanced = beats + {7'd0, !beats[7]};
   assign stored = take && !beat_index[7];
 
-  // Line and frame state
-  logic [12:0] line_count_next;
-  logic        line_begun_next;
-
-  assign line_count_next = !take ? line_count : pix_eol ? beat_line + 13'd1 : beat_line;
-  assign line_begun_next = take ? !pix_eol : line_begun;
+  // Line and frame state. A sof beat that also ends its line after closing a
+  // partial one completes two lines, but line_done can show only one.
+  assign line_done = take && (pix_eol || close);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_count <= '0;
+    end else if (line_done) begin
+      line_count <= (close && pix_eol) ? line_plus_two : line_plus_one;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       line_begun <= 1'b0;
       beats <= '0;
       long_line <= 1'b0;
-    end else begin
-      line_count <= line_count_next;
-      line_begun <= line_begun_next;
-      if (take && pix_eol) begin
-        beats <= '0;
-        long_line <= 1'b0;
-      end else if (take) begin
-        beats <= beat_index + {7'd0, !beat_index[7]};
-        long_line <= (long_line && !pix_sof) || beat_index[7];
-      end
+    end else if (take && pix_eol) begin
+      line_begun <= 1'b0;
+      beats <= '0;
+      long_line <= 1'b0;
+    end else if (take) begin
+      line_begun <= 1'b1;
+      beats <= pix_sof ? 8'd1 : beats_advanced;
+      long_line <= (long_line && !pix_sof) || beat_index[7];
     end
   end
 
@@ -82,16 +93,12 @@ module dfc_line_writer (
       frame_cur_valid <= 1'b0;
       frame_prev_valid <= 1'b0;
     end else if (take && pix_sof) begin
-      frame_cur <= beat_line;
+      frame_cur <= line_begun ? line_plus_one : line_count;
       frame_prev <= frame_cur;
       frame_cur_valid <= 1'b1;
       frame_prev_valid <= frame_cur_valid;
     end
   end
-
-  // A sof beat that also ends its line after closing a partial one completes
-  // two lines, but line_done can show only one
-  assign line_done = take && (pix_eol || close);
 
   // Short and long line pulses. The one case of two short lines in a beat
   // leaves the second pending for a cycle.
@@ -100,7 +107,7 @@ module dfc_line_writer (
   logic short_pending;
 
   assign short_closed = take && close && !beats[7];
-  assign short_ended = take && pix_eol && beat_index < 8'd127;
+  assign short_ended = take && pix_eol && (pix_sof || beats < 8'd127);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,17 +155,20 @@ module dfc_line_writer (
   // still read in the next one, so the hold is judged against it: ready is
   // low before the first beat of a line 32 or more after its top line, and
   // while a beat waits in the input register.
-  logic [5:0] next_line;
-  logic [5:0] next_distance;
-  logic [5:0] count_distance;
+  logic [5:0] distance;
+  logic [5:0] distance_plus_one;
+  logic [5:0] distance_plus_two;
   logic       hold_start;
   logic       hold_input;
 
-  assign next_line = stall ? input_line : beat_line[5:0];
-  assign next_distance = next_line - hold_top_line[5:0];
-  assign count_distance = line_count_next[5:0] - hold_top_line[5:0];
-  assign hold_start = !line_begun_next && count_distance[5];
-  assign hold_input = (stored || stall) && next_distance > 6'd32;
+  assign distance = line_count[5:0] - hold_top_line[5:0];
+  assign distance_plus_one = line_plus_one[5:0] - hold_top_line[5:0];
+  assign distance_plus_two = line_plus_two[5:0] - hold_top_line[5:0];
+  assign hold_start = take ? pix_eol && (close ? distance_plus_two[5] : distance_plus_one[5]) : !line_begun && distance[5];
+
+  // A beat stalls only while its distance exceeds 32, and that alone holds
+  // ready low
+  assign hold_input = stall || (stored && (close ? distance_plus_one > 6'd32 : distance > 6'd32));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
