@@ -71,7 +71,9 @@ set_output_delay {*}$ring -min 0.0 $ring_outputs
 # With scan_en low every scan flop takes its functional input, so the scan ports carry
 # nothing in this mode and the shift mode times them. scan_out is cut. scan_in is bounded
 # like an asynchronous input instead, because chain 7 starts at ring flops and a cut
-# would leave crossing paths without a bound.
+# would leave crossing paths without a bound. The input delay gives the first flop of
+# each chain an arrival, so its scan input is no unconstrained endpoint.
+set_input_delay {*}$core 0.0 [get_ports scan_in*]
 set_output_delay {*}$core 0.0 [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]
 set_max_delay -ignore_clock_latency -from [get_ports scan_in*] 12.5

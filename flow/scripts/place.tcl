@@ -1,0 +1,84 @@
+# Placement in three steps (PLACE_STEP): global, repair and detail, each with its own database
+
+set step $::env(PLACE_STEP)
+set inputs {global 3_pdn.odb repair 4_1_global_place.odb detail 4_2_repair.odb}
+set stage_db $::env(OUT_DIR)/[dict get $inputs $step]
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan.tcl
+read_constraints
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+
+switch -- $step {
+  global {
+    check_constraints
+    insert_scan_flops
+
+    # Global placement
+    # Net weights come from one timing pass halfway down the overflow. The resizer's
+    # changes in that pass are dropped, because buffers sized for the rough placement
+    # stayed behind on single-fanout nets and lengthened the worst path. The pass costs
+    # a full repair_design, about ten minutes on this design.
+    global_placement -timing_driven -density 0.60 -timing_driven_net_reweight_overflow {50} \
+      -keep_resize_below_overflow 0
+
+    # Pins follow the placed cells within their edge regions
+    constrain_pins
+    place_pins -hor_layers met3 -ver_layers met2
+    write_db $out_dir/4_1_global_place.odb
+  }
+
+  repair {
+    # Scan chains by placement
+    stitch_scan_chains
+    repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+    repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+    global_connect
+    check_constraints
+
+    # Electrical repair
+    # repair_design leaves nets under case analysis alone, and the functional SDC holds
+    # the test controls low. They switch in the shift mode, so they are released here
+    # for the repair to buffer the scan enable tree and the reset bypass selects.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    estimate_parasitics -placement
+    repair_design
+    write_db $out_dir/4_2_repair.odb
+  }
+
+  detail {
+    # Legalization
+    # conb_1 abutting some cells breaks the npc.2 spacing rule, so it is padded.
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    optimize_mirroring
+    check_constraints
+    check_legal_placement
+    check_banks
+    global_connect
+    check_supply_pins
+    write_db $out_dir/4_place.odb
+
+    # Reports at the slow corner
+    estimate_parasitics -placement
+    utl::teeFileBegin $out_dir/4_place.rpt
+    report_design_area
+    puts [format "worst setup slack at %s: %.3f ns" $slow_corner [sta::worst_slack -max -corner $slow_corner]]
+    puts [format "total negative setup slack at %s: %.3f ns" $slow_corner \
+            [sta::total_negative_slack -max -corner $slow_corner]]
+    report_checks -path_delay max -corner $slow_corner -group_path_count 5 -fields {slew cap fanout} -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    utl::teeFileEnd
+
+    # Congestion estimate from a global route that is not kept
+    utl::teeFileBegin $out_dir/4_place_congestion.rpt
+    global_route -allow_congestion -verbose
+    utl::teeFileEnd
+
+    save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+      -display_option {Instances/Physical/* false} $out_dir/4_place.png
+  }
+
+  default {
+    fail "PLACE_STEP is global, repair or detail, not $step"
+  }
+}
