@@ -1,0 +1,97 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold slack are at
+ss_100C_1v60 with ideal clocks unless a record says otherwise. Overflow is
+the global-route estimate made after placement. A dash means the stage was
+not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 12 9 9 7 9 7 14 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - sizing
+     - f0610dd
+     - synthesis, both kits
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 265,632 cells, 3,111,017 with macros
+     - sizing
+   * - ihp-reference
+     - f0610dd
+     - IHP synthesis, gate-level bench
+     - +3.464
+     - 0
+     - \-
+     - \-
+     - \-
+     - 505,383 cells
+     - IHP reference netlist
+   * - place-first
+     - 6b8ed94
+     - placement
+     - -2.891
+     - -14.747
+     - \-
+     - 0
+     - \-
+     - 3,400,915
+     - placement
+   * - place
+     - 95c3495
+     - placement
+     - -0.128
+     - -0.128
+     - \-
+     - 0
+     - \-
+     - 3,262,735
+     - placement
+   * - ihp-sta
+     - 95c3495
+     - IHP synthesis
+     - +2.805
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+     - IHP reference netlist
+   * - function
+     - 95c3495
+     - RTL bench, coverage, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - below
+
+Run ``function`` is sign-off's own check of the RTL at ``95c3495``
+(``signoff run signoff/curacao_dfc.toml --only lock,design,bench,mutants,coverage``):
+lock 2 of 2, design 14 of 14, bench 15 of 15 (interval 48 cycles, 0 dropped,
+latency 94 cycles), coverage 100% of lines and 99.5% of branches, mutants 28 of
+30 and 19 of 20 in control logic. The two survivors over all modules are the
+ring synchronizer's first stage without its reset and the fetch's read enable
+stuck at one; the control survivor is the moments unit's closing enable stuck
+at one. Each changes no output that the specification defines, by our
+reading, and no proof has settled them.
+
+``signoff run --early`` on the placed database of run ``place`` gave lock,
+sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3) as passed, and
+on the IHP netlist of the same commit lock, sdc, constrained and exceptions
+as passed, with placement not applicable to a netlist.
