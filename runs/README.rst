@@ -92,7 +92,7 @@ at one. Each changes no output that the specification defines, by our
 reading, and no proof has settled them.
 
 ``signoff run --early`` on the placed database of run ``place`` gave lock,
-sdc (21 of 21), constrained (19 of 19) and exceptions (3 of 3) as passed (its
-tap check had not finished when this record was written), and
+sdc (21 of 21), constrained (19 of 19), exceptions (3 of 3) and the tap rule
+(all 43,164 placed cells within reach of a tap) as passed, SIGNOFF PARTIAL, and
 on the IHP netlist of the same commit lock, sdc, constrained and exceptions
 as passed, with placement not applicable to a netlist.
