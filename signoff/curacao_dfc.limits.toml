@@ -85,3 +85,9 @@ max = 0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 96
+
+# Outline fixed at RTL freeze: 2:1 at 48% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 6725000
+max = 6726000

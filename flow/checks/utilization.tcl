@@ -1,7 +1,8 @@
-# Outline and utilization against the floorplan targets
+# Outline against the frozen figures; utilization is reported
+# The outline was fixed at RTL freeze (die 3,667.58 x 1,833.79 um, core 3,647.34 x
+# 1,811.52 um); utilization follows the netlist from there on and has no target here.
 
-set target_pct 48.0
-set tolerance_pct 0.5
+set frozen {die {3667.58 1833.79} core {3647.34 1811.52}}
 
 proc fail {message} {
   puts "FAIL utilization: $message"
@@ -75,8 +76,12 @@ set starting [utilization $floorplan_block]
 set current [utilization $block]
 puts [format "starting utilization %.2f %% (%s)" $starting $::env(FLOORPLAN_DB)]
 puts [format "utilization          %.2f %% (%s)" $current $::env(DB)]
-if {abs($starting - $target_pct) > $tolerance_pct} {
-  lappend failures [format "starting utilization %.2f %% is not %.1f +- %.1f %%" $starting $target_pct $tolerance_pct]
+foreach {name box} [list die $die core $core] {
+  lassign [dict get $frozen $name] width height
+  if {abs([um [$box dx]] - $width) > [um $grid] || abs([um [$box dy]] - $height) > [um $grid]} {
+    lappend failures [format "the %s is %.3f x %.3f um, not the frozen %.2f x %.2f um" $name \
+      [um [$box dx]] [um [$box dy]] $width $height]
+  }
 }
 
 foreach failure $failures {

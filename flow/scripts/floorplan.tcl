@@ -33,36 +33,35 @@ if {[llength [banks]] != 10} {
   fail "expected 10 banks of $sram_master, found [llength [banks]]"
 }
 
-# Core size
-# Utilization counts cells, taps and banks over the core. Taps cover a fixed share of
-# the row area, which is the core less the banks and their halos, so the core that
-# gives the target is solved for directly.
-set utilization 0.48
+# Outline
+# The outline is fixed at RTL freeze (die 3,667.58 x 1,833.79 um, 2:1, from the frozen
+# netlist at 48% utilization), so a later RTL change moves no bank, pin or strap.
+# Utilization then follows the netlist and is reported below, not solved for.
 set tap_distance 14.0
 set halo_x [expr {10 * $site_width}]
 set halo_y [expr {2 * $row_height}]
-set tap_share [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / ($row_height * 2 * $tap_distance * $dbu)}]
-set halo_area [expr {10.0 * ($bank_width + 2 * $halo_x) * ($bank_height + 2 * $halo_y)}]
-set core_target [expr {($cell_area + $macro_area - $tap_share * $halo_area) / ($utilization - $tap_share)}]
-
-# Outline
-# The die is exactly 2:1 and the core is the die less a margin on each side, so the core
-# width that gives the target area solves a quadratic. Five bank columns and six equal
-# gaps on the site grid then set it, and the core takes the whole rows that fit.
+set die_width [expr {round(3667.58 * $dbu)}]
+set die_height [expr {round(1833.79 * $dbu)}]
 set core_llx [expr {22 * $site_width}]
 set core_lly [expr {4 * $row_height}]
-set margin_term [expr {$core_llx - 2.0 * $core_lly}]
-set core_width [expr {sqrt($margin_term * $margin_term + 2.0 * $core_target) - $margin_term}]
-set gap [expr {round(($core_width - 5 * $bank_width) / 6 / $site_width) * $site_width}]
+set core_width [expr {round(3647.34 * $dbu)}]
+set core_height [expr {round(1811.52 * $dbu)}]
+if {$core_height % $row_height != 0} {
+  fail "core height [expr {$core_height / double($dbu)}] um is not a whole number of rows"
+}
+# Five bank columns and six equal gaps on the site grid fill the core width.
+set gap [expr {($core_width - 5 * $bank_width) / 6}]
+if {6 * $gap + 5 * $bank_width != $core_width || $gap % $site_width != 0} {
+  fail "core width [expr {$core_width / double($dbu)}] um gives no equal bank gaps on the site grid"
+}
 if {$gap < 30 * $dbu} {
   fail "bank gaps of [expr {$gap / double($dbu)}] um are too narrow"
 }
-set core_width [expr {6 * $gap + 5 * $bank_width}]
-set die_width [expr {$core_width + 2 * $core_llx}]
-set die_height [expr {$die_width / 2}]
-set core_height [expr {($die_height - 2 * $core_lly) / $row_height * $row_height}]
 set core_urx [expr {$core_llx + $core_width}]
 set core_ury [expr {$core_lly + $core_height}]
+if {$core_urx > $die_width - $core_llx + $site_width || $core_ury > $die_height - $core_lly + $row_height} {
+  fail "core does not fit the die with its margins"
+}
 
 set micron [expr {1.0 / $dbu}]
 initialize_floorplan -site unithd \
