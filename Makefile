@@ -211,9 +211,18 @@ $(IHP_OUT)/1_synth.v: $(STAMPS)/synth_ihp
 	  VERILOG_FILES="$$($(call design_files,designs/$(TOP)_ihp.json))" \
 	  $(TIME) yosys -c $(SCRIPTS)/synth.tcl 2>&1 | tee $(IHP_OUT)/1_synth.log
 
+# Setup at the slow corner and hold at the fast one, each in its own session; both run
+# before the verdict, which needs each session's own PASS line
 sta-ihp: $(IHP_OUT)/1_synth.v
-	NETLIST=$(IHP_OUT)/1_synth.v SDC=$(IHP_SDC) REPORT=$(IHP_OUT)/1_synth_timing.rpt \
-	  sta -no_init -no_splash -exit $(SCRIPTS)/ihp_sta.tcl 2>&1 | tee $(IHP_OUT)/1_synth_timing.log
+	status=0; \
+	for corner in slow fast; do \
+	  report=$(IHP_OUT)/1_synth_timing$$([ $$corner = slow ] || echo _$$corner); \
+	  NETLIST=$(IHP_OUT)/1_synth.v SDC=$(IHP_SDC) REPORT=$$report.rpt CORNER=$$corner \
+	    sta -no_init -no_splash -exit $(SCRIPTS)/ihp_sta.tcl > $$report.log 2>&1 || status=1; \
+	  grep -v '^Warning' $$report.log || true; \
+	  grep -q "^ihp_sta: PASS: $$corner$$" $$report.log || status=1; \
+	done; \
+	exit $$status
 
 # Checks
 check-floorplan: $(OUT)/4_place.odb

@@ -47,6 +47,7 @@
       "+test=markers",
       "+test=backpressure",
       "+test=overwrite",
+      "+test=writer_hold",
       "+test=trees",
       "+test=random +seed=1"
     ]

@@ -1,13 +1,42 @@
-# IHP reference timing at slow_1p08V_125C, run as sta -exit from the project root; environment: NETLIST, SDC, REPORT
+# IHP reference timing at one corner, run as sta -exit from the project root; environment: NETLIST, SDC, REPORT, CORNER
 set netlist $::env(NETLIST)
 set sdc $::env(SDC)
 set report $::env(REPORT)
+set corner $::env(CORNER)
 
-# Slow corner views
+# Corner views
+# Setup is judged at the slow corner and hold at the fast one. The SRAM's fast view is
+# characterized at -55 C against the cells' -40 C, both at 1.32 V, and stands in for the
+# macros at the fast corner.
+switch $corner {
+  slow {
+    set cell_view slow_1p08V_125C
+    set macro_view slow_1p08V_125C
+    set judged max
+  }
+  fast {
+    set cell_view fast_1p32V_m40C
+    set macro_view fast_1p32V_m55C
+    set judged min
+  }
+  default {
+    puts "ihp_sta: FAIL: unknown corner $corner"
+    exit 1
+  }
+}
+
 set ihp $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $ihp/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $ihp/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $ihp/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+set views [list $ihp/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib]
+foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+  lappend views $ihp/sg13g2_sram/lib/${macro}_$macro_view.lib
+}
+foreach view $views {
+  if {![file readable $view]} {
+    puts "ihp_sta: FAIL: $view missing"
+    exit 1
+  }
+  read_liberty $view
+}
 
 read_verilog $netlist
 link_design curacao_dfc
@@ -20,7 +49,8 @@ set read_error [catch {read_sdc $sdc} error_text]
 set messages [sta::redirect_string_end]
 puts -nonewline $messages
 if {$read_error} {
-  error "ihp_sta: $sdc: $error_text"
+  puts "ihp_sta: FAIL: $sdc: $error_text"
+  exit 1
 }
 set unmatched [regexp -all -line {^Warning.*not found} $messages]
 
@@ -53,24 +83,44 @@ puts -nonewline $problems
 
 # Reports
 set channel [open $report w]
-puts $channel "IHP reference timing at slow_1p08V_125C"
+puts $channel "IHP reference timing at $cell_view (macros $macro_view), judged on [expr {$judged eq "max" ? "setup" : "hold"}]"
 puts $channel "netlist $netlist"
 puts $channel "constraints $sdc"
 puts -nonewline $channel $messages$problems
 close $channel
 
 sta::redirect_file_append_begin $report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3
+report_checks -path_delay $judged -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay [expr {$judged eq "max" ? "min" : "max"}] -group_path_count 2 -digits 3
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 sta::redirect_file_end
 
-set setup_slack [worst_slack -max]
 set period [get_property [get_clocks clk] period]
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
 puts [format "worst setup slack %.3f ns with clk at %g ns" $setup_slack $period]
+puts [format "worst hold slack %.3f ns" $hold_slack]
+
+# Worst endpoints of the judged check, and how many are below zero
+set check [expr {$judged eq "max" ? "setup" : "hold"}]
+set endpoints {}
+foreach path [find_timing_paths -path_delay $judged -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max 0.0] {
+  if {[$path slack] < 0} {
+    lappend endpoints [get_full_name [$path pin]]
+  }
+}
+set worst {}
+foreach path [find_timing_paths -path_delay $judged -group_path_count 10 -endpoint_path_count 1] {
+  lappend worst [list [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+}
+foreach endpoint [lrange [lsort -real -index 0 $worst] 0 9] {
+  puts [format "  %s slack %.3f ns at %s" $check {*}$endpoint]
+}
+puts "[llength $endpoints] endpoints with negative $check slack"
 
 # Verdict
 set failures {}
@@ -80,11 +130,14 @@ if {$unmatched > 0} {
 if {$problems ne ""} {
   lappend failures "the constraint checks find unconstrained or unclocked points"
 }
-if {$setup_slack < 0} {
+if {$judged eq "max" && $setup_slack < 0} {
   lappend failures "setup slack is negative"
 }
+if {$judged eq "min" && $hold_slack < 0} {
+  lappend failures "hold slack is negative"
+}
 if {[llength $failures]} {
-  puts "ihp_sta: FAIL: [join $failures {; }] (see $report)"
+  puts "ihp_sta: FAIL: $corner: [join $failures {; }] (see $report)"
   exit 1
 }
-puts "ihp_sta: PASS"
+puts "ihp_sta: PASS: $corner"
