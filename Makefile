@@ -247,3 +247,25 @@ signoff: $(OUT)/6_final.gds $(IHP_OUT)/1_synth.v
 
 clean:
 	rm -rf $(OUT) $(IHP_OUT) $(PLATFORM) $(STAMPS) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_ihp.early
+
+# Four blocks on one configuration ring, RTL bench on Verilator
+RING_CHAIN := $(BUILD)/ring_chain
+RING_CHAIN_SOURCES := tb/ring_chain_cells.sv flow/checks/sram_model.sv tb/ring_chain_lane.sv tb/ring_chain_tb.sv
+
+.PHONY: ring-chain
+
+$(STAMPS)/ring_chain: FORCE
+	$(call stamp,design.json $$($(call design_files,design.json)) $(RING_CHAIN_SOURCES),ring_chain)
+
+$(RING_CHAIN)/obj/ring_chain_tb: $(STAMPS)/ring_chain
+	@mkdir -p $(RING_CHAIN)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --threads 1 --top-module ring_chain_tb \
+	  --Mdir $(RING_CHAIN)/obj -o ring_chain_tb $$($(call design_files,design.json)) $(RING_CHAIN_SOURCES) \
+	  > $(RING_CHAIN)/build.log 2>&1 || { tail -n 20 $(RING_CHAIN)/build.log; exit 1; }
+
+ring-chain: $(RING_CHAIN)/obj/ring_chain_tb
+	python3 tb/ring_chain_cases.py
+	timeout 600 $< +period_ns=12.5 2>&1 | tee $(RING_CHAIN)/run.log
+	@if grep -q '^BENCH FAIL' $(RING_CHAIN)/run.log || ! grep -q '^BENCH PASS$$' $(RING_CHAIN)/run.log; then \
+	  echo "ring-chain: FAIL"; exit 1; fi
+	@echo "ring-chain: PASS"
