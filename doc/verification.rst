@@ -202,3 +202,204 @@ A bench assertion on the internal interfaces would catch the last two, but the
 bench is not allowed to reach inside the design. The branch left uncovered is
 a ``pix_sof`` beat that also carries ``pix_eol`` while the current line holds
 beats, which no run sends.
+
+Four blocks on one ring
+-----------------------
+
+The chip carries four blocks on one configuration ring, and a second bench,
+``tb/ring_chain_tb.sv``, builds that chain at RTL. The host's output feeds
+block 0, each block's ring output feeds the next, and block 3's returns to the
+host, so a packet for block ``n`` is sent with hop count ``n``. The blocks
+share ``clk``, ``rst_n`` and ``ring_clk``, and each has its own
+``ring_rst_n`` and its own pixel, descriptor and result streams
+(``tb/ring_chain_lane.sv``). The banks use the four-state SRAM model of the
+own checks, and the clock gate a behavioural model of the sky130hd cell
+(``tb/ring_chain_cells.sv``). ``tb/ring_chain_cases.py`` plays each block's
+lane through the reference model with the scenario classes of
+``tests/gen_cases.py`` and writes ``tests/cases/ring_chain_*``.
+
+.. code-block:: text
+
+   make ring-chain
+
+regenerates the vectors, builds the bench with Verilator (one thread) and
+fails unless the run prints ``BENCH PASS`` and no ``BENCH FAIL``.
+
+.. list-table:: Ring bench steps
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Step
+     - Drives
+     - Checks
+   * - Configuration
+     - Each block's own ``THRESHOLD``, ``SCALE0`` to ``SCALE3`` and tree
+       image (638 writes in all), interleaved so that consecutive packets go
+       to different blocks, then every word read back (638 reads), then the
+       four enables
+     - Every packet comes back as a run of 20 bytes with the hop count down
+       by four, status ``0x00``, the read data that the model gives and every
+       other byte as sent
+   * - Classification
+     - Each block 21 lines from its own band of the line library and 7 or 8
+       blobs, with standard trees on blocks 0 and 2 and small trees on
+       blocks 1 and 3
+     - Every result by tag against the model, then ``BLOBS_IN``,
+       ``RESULTS_OUT``, ``DROP_STALE``, ``DROP_UNRESOLVED`` and
+       ``LINE_COUNT`` of each block
+   * - Ring reset
+     - With the blocks disabled and idle, a ring reset of block 1 after
+       block 2 has taken ``L`` bytes of a packet for block 2 or 3, while the
+       host goes on sending the packet to its end
+     - Block 0 forwards the whole packet. Blocks 1, 2 and 3 forward one run
+       of exactly ``L`` bytes, so block 1 drops the rest of the packet
+       after its release. The host's run has the hop count down by four and
+       every byte as sent, apart from read data where the run carries it. A
+       write is made exactly as sent when ``L`` is 8 or more and not at all
+       otherwise. The next packet to the target is done, and at the end
+       every configured word of all four blocks reads back with only those
+       writes changed
+
+The cut points follow the interface (Curacao-DFC interface, Packets): the
+target of a write raises its request at byte 7 and that of a read at byte 3,
+so a run must carry that byte.
+
+.. list-table:: Ring resets of block 1
+   :header-rows: 1
+   :widths: 12 30 20 38
+
+   * - ``L``
+     - Packet
+     - Access
+     - Shows
+   * - 0
+     - write, block 2, tree word 3
+     - not made
+     - no byte passes block 1, the host sees nothing
+   * - 3
+     - read, block 3, ``THRESHOLD``
+     - not made
+     - run one byte short of the read request
+   * - 5
+     - write, block 3, ``THRESHOLD``
+     - not made
+     - run inside the address and data bytes
+   * - 7
+     - write, block 2, tree word 1
+     - not made
+     - run one byte short of the write request
+   * - 8
+     - write, block 3, tree word 64
+     - made
+     - run that just carries the request byte
+   * - 12
+     - write, block 2, ``THRESHOLD``
+     - made
+     - run inside the gap bytes
+   * - 17
+     - read, block 2, tree word 64
+     - made
+     - bytes 15 and 16 carry the read data
+   * - 19
+     - write, block 3, tree word 2
+     - made
+     - run one byte short of the status byte
+
+Run ``ring-chain`` at commit ``c487409`` passed every step above, with 30
+results over the four lanes and 2.0 ms of simulated time in 20 s after a
+build of 2.5 minutes. Two scratch edits were seen to fail. With the first
+``THRESHOLD`` write of block 2 sent with hop count 3 in the vectors, the run
+failed with 9 errors, in the read-back of block 2's ``THRESHOLD`` and in all
+seven of block 2's results. With the bench expecting the write cut at byte 7
+to be made, it failed on the read-back of that word.
+
+What the ring bench does not check:
+
+- It runs at RTL only. No netlist of the four blocks is simulated.
+- Block 1's core is shown to survive its ring resets only by its registers,
+  tree words and counters. Its streams had finished, so no traffic runs
+  through the resets.
+- Only block 1 is reset, and only with the blocks disabled. Resets of two
+  blocks at once, of block 0 or 3, and a packet in the first cycle after
+  the release inside the chain are not driven. The single-block
+  ``ring_reset`` run covers the last case.
+- A run cut before byte 19 never carries the status, so the host cannot see
+  how a cut access ended, and the bench checks the access by reading back.
+- The SRAM and clock gate models are the bench's own. Sign-off's runs of the
+  main bench use its own models of the kit's cells.
+
+IHP reference netlist
+---------------------
+
+The IHP SG13G2 build is synthesis only, so the full testbench and the
+timing are run on the synthesized netlist.
+
+Sign-off simulates the netlist with every run that the IHP design file
+lists. That file had lacked ``writer_hold``, so until commit ``730af00``
+the IHP netlist saw 11 of the 12 runs. Run ``ihp-gatesim``, ``signoff run
+signoff/curacao_dfc_ihp.toml --only bench,gatesim -j 2`` at that commit,
+gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 50 s
+   OPEN  gatesim      12 of 13 items passed, 143 s
+           error final/build: the configuration has no files.odb
+
+Each of the 12 runs passed on the netlist from three random start states and
+from all ones, 48 simulations in all. The open item asks for a routed
+database, which the reference never has, and stands in the pending list.
+
+``make sta-ihp`` runs ``flow/scripts/ihp_sta.tcl`` once for each corner, in
+its own OpenSTA session, with the IHP ``func`` constraints. The slow session
+judges setup and the fast one hold, and each also fails on an SDC query that
+matches nothing or an unconstrained point. The target fails unless both
+sessions print their own PASS line, so a session that cannot run fails too.
+The macros have a fast view (``fast_1p32V_m55C``), which is taken with the
+cells' ``fast_1p32V_m40C``. Its temperature differs from the cells' by 15 C.
+
+.. list-table:: Post-synthesis timing, run ``ihp-sta`` at commit ``730af00``
+   :header-rows: 1
+   :widths: 18 12 14 40 16
+
+   * - Corner
+     - Judged
+     - Worst slack
+     - Worst endpoint
+     - Below zero
+   * - slow_1p08V_125C
+     - setup
+     - +4.523 ns
+     - ``u_regs.g_counter[2].count[14]`` D
+     - 0
+   * - fast_1p32V_m40C
+     - hold
+     - -0.242 ns
+     - ``B_ADDR[7]`` of all eight line-buffer banks
+     - 487
+
+The same sessions report, without judging them, hold at slow (-0.553 ns) and
+setup at fast (+5.136 ns). Setup meets 80 MHz at the slow corner, as the
+requirements ask. Hold at the fast corner fails, and ``make sta-ihp`` fails
+with it:
+
+.. code-block:: text
+
+   worst hold slack -0.242 ns
+     hold slack -0.242 ns at u_line_buffer.u_bank_0.u_macro/B_ADDR[7]
+   487 endpoints with negative hold slack
+   ihp_sta: FAIL: fast: hold slack is negative
+
+Of the 487 endpoints, 455 are macro inputs driven straight from a flop. The
+line-buffer banks need up to 0.30 ns of hold on ``B_ADDR`` at the fast
+corner, and a flop's clock to output is about 0.11 ns with ideal clocks and
+no wires. They are ``B_ADDR`` (48, worst -0.242 ns), ``A_DIN`` (256,
+-0.170 ns), ``A_ADDR`` (32) and the enables (32) of the line-buffer banks,
+and ``A_DIN`` (64, -0.234 ns), ``A_ADDR`` (18, -0.178 ns) and the enables (5)
+of the tree banks. The other 32 are ``desc_data`` inputs to
+``u_desc_queue.pending_desc`` (-0.026 ns), whose minimum input delay is 0.
+No hold repair runs on the reference, since it gets no layout, so this miss
+stays open until the synthesis of the reference inserts hold buffers or the
+reference is placed. With the core clock at 6 ns in a scratch copy of the
+constraints, the slow session failed on setup (-1.977 ns), and with the
+constraints missing both sessions failed.
