@@ -1,7 +1,6 @@
 `timescale 1ns / 1ps
 
-// Four Curacao-DFC blocks on one configuration ring, each configured by hop count and
-// classifying its own lane, then ring resets of the second block in mid-packet
+// Four Curacao-DFC blocks on one configuration ring
 module ring_chain_tb;
 
   localparam int BLOCKS = 4;
@@ -413,7 +412,7 @@ module ring_chain_tb;
     cut(3, 1'b0, ADDRESS_TREE + 16'd2, 32'hC003_0002, PACKET_BYTES - 1);
     cut(2, 1'b0, ADDRESS_TREE + 16'd3, 32'hC002_0003, 0);
 
-    // Block 1's core ran on through its ring resets, and every block decodes the next packets
+    // Block 1's counters survive its ring resets, and every block decodes the next packets
     for (int block = 0; block < BLOCKS; block++) begin
       read_check(block, ADDRESS_RESULTS_OUT, counter_records[BLOCKS + block][31:0]);
       read_check(block, ADDRESS_CONTROL, 32'h0);
