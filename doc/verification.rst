@@ -305,9 +305,10 @@ so a run must carry that byte.
      - made
      - run one byte short of the status byte
 
-Run ``ring-chain`` at commit ``c487409`` passed every step above, with 30
-results over the four lanes and 2.0 ms of simulated time in 20 s after a
-build of 2.5 minutes. Two scratch edits were seen to fail. With the first
+Run ``ring-chain`` at commit ``dc47fc6`` passed every step above, with 30
+results over the four lanes and 2.0 ms of simulated time in 18 s after a
+build of 2.5 minutes. Two scratch edits of the bench at commit ``c487409``,
+whose code differs from it only in comments, were seen to fail. With the first
 ``THRESHOLD`` write of block 2 sent with hop count 3 in the vectors, the run
 failed with 9 errors, in the read-back of block 2's ``THRESHOLD`` and in all
 seven of block 2's results. With the bench expecting the write cut at byte 7
