@@ -9,6 +9,11 @@ TOP := curacao_dfc
 THREADS ?= 8
 PIXELS_PER_CYCLE ?= 8
 
+# Timing-driven net weights in global placement, which cost a full virtual repair of
+# about ten minutes. CI, which judges the floorplan, taps and constraints at placement,
+# places without them.
+PLACE_TIMING_DRIVEN ?= 1
+
 # Repair margins after the clock tree, in ns
 SETUP_MARGIN := 0.05
 HOLD_MARGIN := 0.1
@@ -20,6 +25,7 @@ PLATFORM := $(BUILD)/platform
 STAMPS := $(BUILD)/stamps
 SCRIPTS := flow/scripts
 SDC := constraints/$(TOP).func.sdc
+SHIFT_SDC := constraints/$(TOP).shift.sdc
 IHP_SDC := constraints/$(TOP)_ihp.func.sdc
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 PLATFORM_FILES := $(PLATFORM)/$(SRAM).lef $(PLATFORM)/$(SRAM)_TT_1p8V_25C.lib $(PLATFORM)/layer_rc.tcl
@@ -92,10 +98,10 @@ $(OUT)/3_pdn.odb: $(STAMPS)/pdn
 	$(FLOW_ENV) $(TIME) $(OPENROAD) $(SCRIPTS)/pdn.tcl 2>&1 | tee $(OUT)/3_pdn.log
 
 $(STAMPS)/global_place: FORCE $(OUT)/3_pdn.odb
-	$(call stamp,$(SCRIPTS)/common.tcl $(SCRIPTS)/scan.tcl $(SCRIPTS)/place.tcl $(OUT)/3_pdn.odb $(SDC) $(PLATFORM_FILES),$(THREADS))
+	$(call stamp,$(SCRIPTS)/common.tcl $(SCRIPTS)/scan.tcl $(SCRIPTS)/place.tcl $(OUT)/3_pdn.odb $(SDC) $(PLATFORM_FILES),$(THREADS) $(PLACE_TIMING_DRIVEN))
 
 $(OUT)/4_1_global_place.odb: $(STAMPS)/global_place
-	$(FLOW_ENV) PLACE_STEP=global \
+	$(FLOW_ENV) PLACE_STEP=global PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) \
 	  $(TIME) $(OPENROAD) $(SCRIPTS)/place.tcl 2>&1 | tee $(OUT)/4_1_global_place.log
 
 $(STAMPS)/repair: FORCE $(OUT)/4_1_global_place.odb
@@ -113,7 +119,7 @@ $(OUT)/4_place.odb: $(STAMPS)/place
 	  $(TIME) $(OPENROAD) $(SCRIPTS)/place.tcl 2>&1 | tee $(OUT)/4_place.log
 
 # Clock trees and repair on them
-STAGE_SCRIPTS := $(SCRIPTS)/common.tcl $(SDC) $(PLATFORM_FILES)
+STAGE_SCRIPTS := $(SCRIPTS)/common.tcl $(SDC) $(SHIFT_SDC) $(PLATFORM_FILES)
 STAGE_SETTINGS := $(THREADS) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
 $(STAMPS)/cts_tree: FORCE $(OUT)/4_place.odb
@@ -126,7 +132,8 @@ $(STAMPS)/cts: FORCE $(OUT)/5_1_cts.odb
 	$(call stamp,$(STAGE_SCRIPTS) $(SCRIPTS)/cts.tcl $(OUT)/5_1_cts.odb,$(STAGE_SETTINGS))
 
 $(OUT)/5_cts.odb: $(STAMPS)/cts
-	$(FLOW_ENV) CTS_STEP=repair $(TIME) $(OPENROAD) $(SCRIPTS)/cts.tcl 2>&1 | tee $(OUT)/5_cts.log
+	$(FLOW_ENV) CTS_STEP=repair $(TIME) $(OPENROAD) $(SCRIPTS)/cts.tcl 2>&1 | tee $(OUT)/5_2_cts_func.log
+	$(FLOW_ENV) CTS_STEP=shift SHIFT_SDC_FILE=$(SHIFT_SDC) $(TIME) $(OPENROAD) $(SCRIPTS)/cts.tcl 2>&1 | tee $(OUT)/5_cts.log
 
 # Routing
 $(STAMPS)/global_route: FORCE $(OUT)/5_cts.odb
@@ -163,8 +170,21 @@ $(STAMPS)/eco: FORCE $(OUT)/6_2_route.odb $(ROUTE_SPEFS)
 $(OUT)/6_3_eco.odb: $(STAMPS)/eco
 	$(FLOW_ENV) $(TIME) $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(OUT)/6_3_eco.log
 
+# The ECO's result on its own extraction, held to its input's figures
+ECO_SPEFS := $(foreach corner,$(CORNERS),$(OUT)/6_3_eco_$(corner).spef)
+
+$(STAMPS)/eco_check: FORCE $(OUT)/6_3_eco.odb
+	$(call stamp,$(STAGE_SCRIPTS) $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_check.tcl $(OUT)/6_3_eco.odb $(OUT)/6_3_eco_before.txt,$(CORNERS))
+
+$(OUT)/6_3_eco_check.rpt: $(STAMPS)/eco_check
+	for corner in $(CORNERS); do \
+	  EXTRACT_CORNER=$$corner EXTRACT_DB=$(OUT)/6_3_eco.odb EXTRACT_SPEF=$(OUT)/6_3_eco_$$corner.spef \
+	    $(OPENROAD) $(SCRIPTS)/extract.tcl > $(OUT)/6_3_eco_$$corner.spef.log 2>&1 || exit 1; \
+	done
+	$(FLOW_ENV) $(OPENROAD) $(SCRIPTS)/eco_check.tcl 2>&1 | tee $(OUT)/6_3_eco_check.log
+
 # Final database, netlist, parasitics and GDS
-$(STAMPS)/final: FORCE $(OUT)/6_3_eco.odb
+$(STAMPS)/final: FORCE $(OUT)/6_3_eco.odb $(OUT)/6_3_eco_check.rpt
 	$(call stamp,$(STAGE_SCRIPTS) $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl $(OUT)/6_3_eco.odb,$(STAGE_SETTINGS))
 
 $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(STAMPS)/final

@@ -32,10 +32,12 @@ signoff run signoff/curacao_dfc.toml --only lock,design,bench,coverage,mutants -
 function_job=$!
 
 step model python3 -m unittest model.test_dfc_model
-step place make place THREADS=$threads
-step check_floorplan make check-floorplan THREADS=$threads
-step ihp make sta-ihp THREADS=$threads
-step early make early THREADS=$threads
+# Placement without timing-driven net weights, which only the full flow needs
+place_settings="THREADS=$threads PLACE_TIMING_DRIVEN=0"
+step place make place $place_settings
+step check_floorplan make check-floorplan $place_settings
+step ihp make sta-ihp $place_settings
+step early make early $place_settings
 
 start=$SECONDS
 if wait "$function_job"; then

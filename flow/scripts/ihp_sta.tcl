@@ -5,7 +5,9 @@ set report $::env(REPORT)
 set corner $::env(CORNER)
 
 # Corner views
-# Setup is judged at the slow corner and hold at the fast one. The SRAM's fast view is
+# Setup is judged at the slow corner. Hold at the fast one is reported and not judged:
+# the reference is synthesis only, with ideal clocks and no hold buffers, which only
+# placement and the clock tree would add. The SRAM's fast view is
 # characterized at -55 C against the cells' -40 C, both at 1.32 V, and stands in for the
 # macros at the fast corner.
 switch $corner {
@@ -83,7 +85,7 @@ puts -nonewline $problems
 
 # Reports
 set channel [open $report w]
-puts $channel "IHP reference timing at $cell_view (macros $macro_view), judged on [expr {$judged eq "max" ? "setup" : "hold"}]"
+puts $channel "IHP reference timing at $cell_view (macros $macro_view), [expr {$judged eq "max" ? "setup judged" : "hold reported, not judged"}]"
 puts $channel "netlist $netlist"
 puts $channel "constraints $sdc"
 puts -nonewline $channel $messages$problems
@@ -134,7 +136,7 @@ if {$judged eq "max" && $setup_slack < 0} {
   lappend failures "setup slack is negative"
 }
 if {$judged eq "min" && $hold_slack < 0} {
-  lappend failures "hold slack is negative"
+  puts [format "ihp_sta: hold at %s is %.3f ns, reported only: no hold repair before placement" $corner $hold_slack]
 }
 if {[llength $failures]} {
   puts "ihp_sta: FAIL: $corner: [join $failures {; }] (see $report)"

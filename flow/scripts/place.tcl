@@ -22,8 +22,12 @@ switch -- $step {
     # target density of 0.6 four global-route cells overflowed there, and at 0.5 the
     # cluster used up to all of its reserved tracks and left 13,000 met1 shorts after
     # three detailed-routing passes, so the cells are spread to 0.35.
-    global_placement -timing_driven -density 0.35 -timing_driven_net_reweight_overflow {50} \
-      -keep_resize_below_overflow 0
+    if {$::env(PLACE_TIMING_DRIVEN)} {
+      global_placement -timing_driven -density 0.35 -timing_driven_net_reweight_overflow {50} \
+        -keep_resize_below_overflow 0
+    } else {
+      global_placement -density 0.35
+    }
 
     # Pins follow the placed cells within their edge regions
     constrain_pins
