@@ -1,7 +1,7 @@
-# Clock trees (CTS_STEP=tree) and timing repair on the built trees (CTS_STEP=repair)
+# Clock trees (CTS_STEP=tree), repair on the built trees (repair) and hold repair in the shift mode (shift)
 
 set step $::env(CTS_STEP)
-set inputs {tree 4_place.odb repair 5_1_cts.odb}
+set inputs {tree 4_place.odb repair 5_1_cts.odb shift 5_2_cts_func.odb}
 set stage_db $::env(OUT_DIR)/[dict get $inputs $step]
 source [file dirname [info script]]/common.tcl
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
@@ -193,26 +193,91 @@ proc hang_banks_on_capture_tree {} {
   puts "clock plan: $moved bank read clocks moved to their capture flops' trees"
 }
 
+# Spread of the register clock arrivals of each clock, and the clock pins over the slew
+# that sign-off allows at the typical corner, taken as 250 ps at the slow one
+proc report_tree_spread {label} {
+  foreach clock {clk ring_clk} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
+        lappend arrivals $arrival
+      }
+    }
+    set arrivals [lsort -real $arrivals]
+    set slow 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property $pin slew_max_rise] > 0.25} {
+        incr slow
+      }
+    }
+    puts [format "clock spread %s: %s %d pins, %.3f to %.3f ns, mean %.3f ns, %d pins over 0.25 ns slew" \
+            $label $clock [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
+            [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $slow]
+  }
+}
+
+# Repeaters along the net that a clock port's buffer drives, towards its loads' centre,
+# every step um. insert_buffer may append a number to the names it is given, so each new
+# net is found again from the loads.
+proc buffer_trunk {port step} {
+  set driver [[lindex [[[$::block findBTerm $port] getNet] getITerms] 0] getInst]
+  set net [[$driver findITerm X] getNet]
+  lassign [$driver getLocation] x0 y0
+  set x1 0.0
+  set y1 0.0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set x1 [expr {$x1 + $x}]
+      set y1 [expr {$y1 + $y}]
+      lappend loads $iterm
+    }
+  }
+  set x1 [expr {$x1 / [llength $loads]}]
+  set y1 [expr {$y1 / [llength $loads]}]
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($::dbu)}]
+  set repeaters [expr {int($length / $step)}]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set t [expr {double($index) / ($repeaters + 1)}]
+    set x [expr {($x0 + $t * ($x1 - $x0)) / double($::dbu)}]
+    set y [expr {($y0 + $t * ($y1 - $y0)) / double($::dbu)}]
+    set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set name ${port}_trunk_$index
+    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  puts [format "clock trunk %s: %.0f um to its loads, %d repeaters" $port $length $repeaters]
+}
+
 switch -- $step {
   tree {
     read_constraints
     check_constraints
 
     # Trees for clk and ring_clk
-    # clk reaches about 4,700 flops, the clock gates' branches and the ten banks' clock
-    # pins. The gated branches are balanced against the free ones. The trees carry no
-    # non-default rule, which the repair after them trips over.
+    # clk reaches about 4,700 flops, 24 clock gates and the ten banks' clock pins, over a
+    # band 3.6 mm wide. Leaf clusters of 12 flops within 40 um keep each leaf net under
+    # about 50 fF, so a clkbuf_8 gives the clock pins about 100 ps of slew at the typical
+    # corner against sign-off's 150 ps. Long tree wires are buffered and the gated
+    # branches balanced inside the tree builder, so that its latency balancing sees both.
+    # The trees carry no non-default rule, which the repair after them trips over.
     repair_clock_inverters
     clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-      -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
-      -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
-      -apply_ndr none
+      -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+      -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
+      -balance_levels -repair_clock_nets -apply_ndr none
     set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    report_tree_spread "tree"
 
     # Clock ports
     # A strong buffer beside each clock pin keeps the port's wire short. The tree's roots
-    # sit at the sinks' centre, a millimetre from the pin. It goes in after the tree,
-    # which otherwise treats the buffered net as a new root and chains delay cells on it.
+    # sit at the sinks' centre, up to a millimetre from the pin, so the trunk gets
+    # repeaters every 400 um. They go in after the tree, which otherwise treats the
+    # buffered net as a new root and chains delay cells on it. Every sink of a clock
+    # gains the same delay.
     foreach port {clk ring_clk} {
       set box [[$block findBTerm $port] getBBox]
       set core [$block getCoreArea]
@@ -221,25 +286,21 @@ switch -- $step {
       set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $location \
         -buffer_name ${port}_port_buffer -net_name ${port}_port
+      buffer_trunk $port 400
     }
-    # Long clock wires, from the roots to the far columns, get repeaters every 400 um
     estimate_parasitics -placement
-    repair_clock_nets -max_wire_length 400
-
-    # Gated branches
-    # The tree builder hangs the clock gates on the macros' short tree, so their flops
-    # come out about 0.7 ns ahead of the rest. Each gate's clock input is delayed until
-    # its flops' mean arrival lies within a tenth of a nanosecond of the free flops'.
-    balance_gated_branches clk 0.1
+    report_tree_spread "ports"
 
     # Bank read clocks
     # The half-cycle read loses any time by which the bank clock lags its capture flops.
     # The tree builder puts the banks on the gates' tree, up to 1.1 ns behind them.
     hang_banks_on_capture_tree
     estimate_parasitics -placement
+    report_tree_spread "banks"
 
     # Ring tree against the core tree, for the shift mode
     match_ring_latency
+    report_tree_spread "ring"
 
     detailed_placement
     check_legal_placement
@@ -273,10 +334,10 @@ switch -- $step {
     check_legal_placement
     global_connect
     check_supply_pins
-    write_db $out_dir/5_cts.odb
+    write_db $out_dir/5_2_cts_func.odb
 
     estimate_parasitics -placement
-    utl::teeFileBegin $out_dir/5_cts.rpt
+    utl::teeFileBegin $out_dir/5_2_cts_func.rpt
     report_design_area
     foreach corner $corners {
       puts [format "worst setup slack at %s: %.3f ns" $corner [sta::worst_slack -max -corner $corner]]
@@ -291,7 +352,34 @@ switch -- $step {
     utl::teeFileEnd
   }
 
+  shift {
+    # Hold in the shift mode
+    # Shift times both clocks as one, from the tester, so the scan inputs and the ring
+    # flops' paths into the core are held there and nowhere in the functional mode. Its
+    # SDC is read in a session of its own. Hold buffers go on the scan input pins, which
+    # the functional mode never times, and on crossing paths that carry a 12.5 ns budget.
+    set ::clock_tree_built 1
+    read_sdc $::env(SHIFT_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
+    detailed_placement
+    optimize_mirroring
+    check_legal_placement
+    global_connect
+    check_supply_pins
+    write_db $out_dir/5_cts.odb
+
+    estimate_parasitics -placement
+    utl::teeFileBegin $out_dir/5_cts.rpt
+    foreach corner $corners {
+      puts [format "worst hold slack in shift at %s: %.3f ns" $corner [sta::worst_slack -min -corner $corner]]
+    }
+    report_checks -path_delay min -corner $slow_corner -group_path_count 3 -digits 3
+    utl::teeFileEnd
+  }
+
   default {
-    fail "CTS_STEP is tree or repair, not $step"
+    fail "CTS_STEP is tree, repair or shift, not $step"
   }
 }
