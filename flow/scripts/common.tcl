@@ -169,3 +169,16 @@ proc constrain_pins {} {
   set_io_pin_constraint -pin_names [dict get $sides south] \
     -region bottom:[expr {$south_low * $micron}]-[expr {$south_high * $micron}]
 }
+
+# Worst setup and hold slack at each corner, and the pins over their slew and capacitance
+# limits, on whatever parasitics are loaded
+proc timing_figures {} {
+  set figures {}
+  foreach corner $::corners {
+    dict set figures setup_$corner [format %.3f [sta::worst_slack -max -corner $corner]]
+    dict set figures hold_$corner [format %.3f [sta::worst_slack -min -corner $corner]]
+  }
+  dict set figures slew [sta::max_slew_violation_count]
+  dict set figures capacitance [sta::max_capacitance_violation_count]
+  return $figures
+}

@@ -17,14 +17,12 @@ foreach corner $corners {
   read_spef -corner $corner $out_dir/6_2_route_$corner.spef
 }
 
-proc report_slack {label} {
-  foreach corner $::corners {
-    puts [format "eco %s: worst setup %.3f ns, worst hold %.3f ns at %s" $label \
-            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] $corner]
-  }
-  report_check_types -max_slew -max_capacitance -violators
-}
-report_slack before
+# Figures before the ECO, which its check holds the result to
+set before [timing_figures]
+puts "eco before: $before"
+set figures [open $out_dir/6_3_eco_before.txt w]
+puts $figures $before
+close $figures
 
 # Cells as routed
 set routed {}
@@ -135,6 +133,9 @@ for {set round 0} {$round < 2} {incr round} {
 puts "eco: $upsized clock drivers upsized for the clock pins' slew"
 
 # Repairs
+# The router's guides are loaded first, so that only the nets that the repairs change
+# are routed again and every other wire stays as routed.
+global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 # Buffer removal is off, so the buffer behind each input port stays.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
@@ -178,16 +179,7 @@ dict for {name net} $touched {
 }
 set added [expr {[llength [$block getInsts]] - [dict size $routed]}]
 puts "eco: $added cells added, [dict size $touched] nets routed again"
-
-# Guides for the new wires
-# An incremental global route of the 11,000 touched nets among the routed ones spent
-# over 20 minutes in maze routing and did not finish. A whole global route with the
-# routing stage's reserves takes two minutes. The detailed router then routes the
-# whole block again from the new guides, in about the time of the first route.
-foreach {layer reserve} {met1 0.5 met2 0.35 met3 0.15 met4 0.1} {
-  set_global_routing_layer_adjustment $layer $reserve
-}
-global_route -allow_congestion
+global_route -end_incremental
 
 set route_args [list -output_drc $out_dir/6_3_eco_drc.rpt -output_maze $out_dir/6_3_eco_maze.log \
   -droute_end_iter 64 -verbose 1]
