@@ -7,21 +7,6 @@ source [file dirname [info script]]/common.tcl
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Register clock pins below a clock net, through the tree's buffers and inverters
-proc clock_sinks {net} {
-  set sinks {}
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[regexp {__clk(buf|inv)_} $cell]} {
-      set output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"]
-      lappend sinks {*}[clock_sinks [get_nets -of_objects $output]]
-    } else {
-      lappend sinks $pin
-    }
-  }
-  return $sinks
-}
-
 proc mean_arrival {pins} {
   set sum 0.0
   set count 0
@@ -36,61 +21,6 @@ proc mean_arrival {pins} {
     fail "no clock arrival at [get_full_name [lindex $pins 0]] and its neighbours"
   }
   return [expr {$sum / $count}]
-}
-
-proc balance_gated_branches {clock tolerance} {
-  set gates [get_cells -hierarchical -filter "ref_name=~*__sdlclkp_*"]
-  set gated {}
-  foreach gate $gates {
-    set output [get_pins -of_objects $gate -filter "direction==output"]
-    dict set gated [get_full_name $gate] [clock_sinks [get_nets -of_objects $output]]
-  }
-  set gated_names {}
-  dict for {gate sinks} $gated {
-    foreach pin $sinks {
-      lappend gated_names [get_full_name $pin]
-    }
-  }
-  set free {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_full_name $pin] ni $gated_names} {
-      lappend free $pin
-    }
-  }
-  set target [mean_arrival $free]
-  puts [format "clock balance: %d free flops at a mean of %.3f ns" [llength $free] $target]
-
-  # Delay cells by their rough delay at the slow corner, longest first
-  set cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.80 sky130_fd_sc_hd__clkdlybuf4s25_2 0.50
-             sky130_fd_sc_hd__clkdlybuf4s15_2 0.35 sky130_fd_sc_hd__clkbuf_2 0.20}
-  set inserted 0
-  dict for {gate sinks} $gated {
-    set clock_pin [get_pins $gate/CLK]
-    for {set round 0} {$round < 6} {incr round} {
-      set shortfall [expr {$target - [mean_arrival $sinks]}]
-      if {$shortfall < $tolerance} {
-        break
-      }
-      set chosen ""
-      foreach {cell delay} $cells {
-        if {$delay <= $shortfall + $tolerance / 2} {
-          set chosen $cell
-          break
-        }
-      }
-      if {$chosen eq ""} {
-        break
-      }
-      # Brackets in a new cell's name read back from SPEF as a bus index, which leaves
-      # its nets without parasitics, so they are replaced too.
-      set name "[string map {. _ / _ [ _ ] _} $gate]_delay_$round"
-      insert_buffer -load_pins $clock_pin -buffer_cell $chosen -buffer_name $name -net_name ${name}_net
-      estimate_parasitics -placement
-      incr inserted
-    }
-    puts [format "clock balance: %s, %d flops at %.3f ns" $gate [llength $sinks] [mean_arrival $sinks]]
-  }
-  puts "clock balance: $inserted delay cells inserted"
 }
 
 # ring_clk latency
