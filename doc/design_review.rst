@@ -3,7 +3,9 @@ Curacao-DFC design review
 
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Seven faults were found (R1 to R7), and a second
-reading of the plan against the requirements found four more (R8 to R11). Each is fixed in the
+reading of the plan against the requirements found four more (R8 to R11).
+R12 came from the sign-off timing of run ``pass3`` and changes the writer
+hold, so it is worked through here in the same way. Each is fixed in the
 Curacao-DFC specification, the Curacao-DFC interface or the Curacao-DFC
 floorplan, and each has a testbench run or a flow run that covers it. Bench
 runs are named by their ``test`` plusarg. Every bench run named here passed in
@@ -180,6 +182,24 @@ software can reach but ordinary operation does not.
        previous one (Curacao-DFC specification, Resolution).
      - ``test=markers``: a frame of 8,230 lines with blobs at lines 8,188,
        8,191 and 8,200, each expected as a result, with no drop counted.
+   * - R12
+     - Run ``pass3`` misses setup at the slow corner by 2.742 ns on 72
+       endpoints, all on one path: the writer's line count through the queue
+       selection, the fetch's start decision and its hold outputs, back
+       through the writer's distance compare to the enable of its 32-bit
+       input register, about 40 cells. A missed setup there can write a beat
+       into a slot that the fetch still reads, or lose it, without any sign.
+     - High
+     - The fetch gives the writer its registers alone: ``hold_valid`` is the
+       reading flag and ``hold_top_line`` the registered top line. A line
+       start at the edge after the fetch starts is therefore taken, and kept
+       in the input register while it would overwrite a line still to be
+       read. The ``DROP_STALE`` pulse is registered in the fetch as well
+       (Curacao-DFC specification, Writer hold).
+     - ``test=overwrite`` and ``test=writer_hold``, and the bench's overwrite
+       check on every run. Post-synthesis timing at ss without wires: the
+       worst path into the writer's input register went from +3.77 ns over
+       28 cells to +6.79 ns over 11. No routed run has been made with it.
 
 Corrected figures
 -----------------

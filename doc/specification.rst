@@ -212,9 +212,10 @@ selects the first entry, in arrival order, whose patch is complete
 (``A >= 16``). Younger entries ahead of it are passed over and keep their
 places. The selected entry leaves in one of two ways:
 
-- It is dropped and counted in ``DROP_STALE`` as soon as its top line is
-  overwritten, whether or not the block is enabled and whether or not the
-  fetch could start. At most one entry is dropped per cycle.
+- It is dropped as soon as its top line is overwritten, whether or not the
+  block is enabled and whether or not the fetch could start, and
+  ``DROP_STALE`` counts it one cycle later. At most one entry is dropped per
+  cycle.
 - It is fetched when the block is enabled, its top line is intact and the
   fetch can take a new patch.
 
@@ -236,26 +237,40 @@ edge ``E+1`` and is selected and judged, at the earliest, in the cycle after
 that edge, against the writer's state after edge ``E+1``. So for a descriptor
 that resolves to age 32, a first beat of line ``T + 32`` transferred at edge
 ``E`` or ``E+1`` overwrites the top line and the blob is dropped. A first beat
-offered later is held by the writer until the fetch has issued its reads. At
-the very edge where the fetch starts, the beat is taken and written behind the
-fetch's reads of that slot, which lie in the first row of slices.
+transferred later finds the fetch started at edge ``E+2`` and is written
+behind the fetch's reads of that slot, which lie in the first row of slices.
+The writer hold below keeps later line starts from overtaking the reads.
 
 Writer hold
 ~~~~~~~~~~~
 
-While a fetch still has reads to issue from its patch, the writer does not
-accept the first beat of a line ``W`` with ``W - T >= 32``, where ``T`` is the
-fetch's top line. It holds ``pix_ready`` low instead. In the same way it holds
-``pix_ready`` low at a line start while the selected entry has ``A = 32`` and
-an intact top line and is about to be fetched (enabled and the fetch free). So
-a blob whose top line is intact is always read intact. The hold lasts at most
-one patch's reads (16 cycles at 16 PPC, 32 at 8 PPC), and it occurs only
-when a blob is fetched close to age 32. The writer accepts beats in the middle
-of a line without a hold. The one exception is a ``pix_sof`` beat that closes
-a partial line and so begins a line that the hold covers: ``pix_ready`` cannot
-know in advance that the next beat carries ``pix_sof``, so the writer takes
-that beat, keeps it in its input register and holds ``pix_ready`` low until
-the fetch has issued its reads.
+A fetch starts at edge ``S``, where its first read address is registered, and
+issues one read slice per cycle until its last. While it is reading, the
+writer does not accept the first beat of a line ``W`` with ``W - T >= 32``,
+where ``T`` is the fetch's top line, and holds ``pix_ready`` low instead. The
+hold is decided from the fetch's registers alone, because the start decision
+comes through the queue selection too late in the cycle to reach the writer's
+input register. So ``pix_ready`` for the cycle after ``S`` is still high, and a
+first beat at edge ``S`` or ``S + 1`` is taken:
+
+- A beat that begins line ``T + 32`` is written at once. Its words reach the
+  bank two edges after the transfer, behind the reads of that slot in the
+  first row of slices.
+- A beat that begins line ``T + 33`` (after a one-beat line ``T + 32`` taken
+  at ``S``) stays in the writer's input register, and ``pix_ready`` is low
+  until the fetch has issued its reads. Only then is the beat written.
+
+A ``pix_sof`` beat that closes a partial line begins a line that the hold may
+cover at any edge of the fetch, because ``pix_ready`` cannot know in advance
+that the next beat carries ``pix_sof``. It is taken and kept in the input
+register in the same way. So a blob whose top line is intact is always read
+intact. For example, a blob whose descriptor resolves to age 32 at edge ``E``
+is fetched from ``S = E+2``. A one-beat line ``T + 32`` taken at ``E+2`` is
+followed by the first beat of line ``T + 33`` at ``E+3``, which waits, and the
+next beat is taken at ``E+35`` at 8 PPC. The hold lasts at most one patch's
+reads (16 cycles at 16 PPC, 32 at 8 PPC), and it occurs only when a blob is
+fetched close to age 32. The writer accepts beats in the middle of a line
+without a hold.
 
 Fetch
 -----
@@ -697,9 +712,9 @@ Writer to queue and fetch
      - the frame has completed 8192 lines or more
    * - ``hold_top_line``, ``hold_valid``
      - 13, 1
-     - from the fetch: top line ``T`` of a patch that still has reads to
-       issue, or about to be fetched; the writer holds a line start with
-       ``W - T >= 32``
+     - from the fetch's registers: top line ``T`` of the patch being read,
+       and that reads remain; the writer holds a line start with
+       ``W - T >= 32`` and parks a beat of line ``T + 33`` or later
 
 Fetch to feature units
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -49,6 +49,16 @@ A few checks hold in every run:
   until it has seen ``ring_in_valid`` low, where an idle cycle at the edge
   that releases the reset counts.
 
+- The bench numbers the lines that it sends and resolves each descriptor to
+  its top line ``T`` by the rules of the specification. For each result it
+  takes the descriptor last sent with that tag and checks the writer hold at
+  the ports. A fetch starts two edges after its descriptor's transfer at the
+  earliest, so line ``T + 32`` may not begin before that edge. Of lines
+  ``T + 33`` on, only the one beat that waits in the writer's input register
+  may be taken before the reads can have ended, and the next beat must come
+  at least 35 edges after the descriptor (32 reads at 8 PPC). The bound is
+  exact for a blob fetched at once and looser for one that waited.
+
 Where a run checks a rule that the model has only just taken up, the generator
 also writes an independent check. It computes the expected word from the
 lines sent and the settings, requires that tag among the results whatever the
@@ -131,11 +141,13 @@ Runs
      - R1
    * - ``overwrite``
      - Blobs released at age 32 before and after the first beat of line
-       ``T + 32``, line starts offered during a fetch, and the speck and tall
+       ``T + 32``, line starts offered during a fetch, a one-beat line
+       ``T + 32`` followed at once by line ``T + 33``, and the speck and tall
        defect of R8
-     - Fetch against drop at the exact beat, the hold windows, both R8 tags
-       as results with ``DROP_STALE`` unchanged
-     - R6, R8
+     - Fetch against drop at the exact beat, the hold windows, the first beat
+       of line ``T + 33`` taken and the next one held for the reads, both R8
+       tags as results with ``DROP_STALE`` unchanged
+     - R6, R8, R12
    * - ``writer_hold``
      - A ``pix_sof`` beat that closes line ``T + 32`` while an age-32 blob
        is fetched
@@ -153,6 +165,16 @@ Runs
      - Every result and counter that the model predicts
      - Ordinary operation
 
+The overwrite check was seen to fail on two copies of the RTL that were
+broken on purpose and not kept, each built and run with sign-off's bench
+commands. With ``hold_valid`` tied low in the fetch, the ``writer_hold`` and
+``overwrite`` runs failed with ``beat 4226 of line T+33 on taken 4 cycles
+after it, while its fetch could read`` and the same for beat 8322. The
+results of ``overwrite`` still matched there, so only this check and the hold
+windows saw the fault. With the drop rule ignoring ``line_begun``,
+``overwrite`` failed with ``descriptor 8 fetched, but line T+32 began 1 cycles
+after it``.
+
 What the bench does not check
 -----------------------------
 
@@ -165,6 +187,11 @@ only at a ``clk`` edge belongs in the kit wrappers as an assertion.
 
 The writer hold for an entry that is selected behind a younger head is not
 driven on its own.
+
+The generator gives each result record the index of the oldest descriptor in
+the queue, which names the wrong descriptor when a blob is fetched ahead of a
+younger one. The overwrite check therefore finds the descriptor by tag. The
+latency probes are single blobs in an idle block and are not affected.
 
 The bank stop at edge 3 of the core reset sequence is not seen at the ports,
 so the bench cannot tell a tree word access made at edge 3 from one dropped at

@@ -53,7 +53,16 @@ module dfc_fetch #(
   assign start = head_valid && !overwritten && enable && patch_ready && !busy;
   assign drop = head_valid && overwritten;
   assign head_pop = start || drop;
-  assign count_drop_stale = drop;
+
+  // The drop count is registered, so that the selection cone ends here and not
+  // in the counter's carry chain
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_drop_stale <= 1'b0;
+    end else begin
+      count_drop_stale <= drop;
+    end
+  end
 
   // Slice counter
   logic            reading;
@@ -88,9 +97,13 @@ module dfc_fetch #(
     end
   end
 
-  // The writer parks a beat of line T+32 or later while these reads remain
-  assign hold_valid = reading || start;
-  assign hold_top_line = reading ? patch_top : head_top_line;
+  // Writer hold, from registers alone. A start is not passed on in its own
+  // cycle, because its cone through the queue selection would reach the
+  // writer's input register enable. The writer can then take one line start
+  // at the edge after the start edge, and parks it when it would overwrite a
+  // line that the fetch has still to read.
+  assign hold_valid = reading;
+  assign hold_top_line = patch_top;
 
   // Read addresses
   logic            issue;

@@ -1,10 +1,11 @@
 // Pixel writer. Line count, beat count and frame starts follow the port
 // transfers in the same edge, and each stored beat then passes an input
 // register and a write register that drives the banks. While a fetch of top
-// line T has reads to issue, pix_ready is held low at the start of a line
-// W with W - T >= 32. A sof beat can still start such a line in mid-line,
-// and a beat of line T+33 or later then waits in the input register until
-// the reads are done.
+// line T is reading, pix_ready is held low at the start of a line W with
+// W - T >= 32. The hold comes from the fetch's registers, so a line start at
+// the edge after the fetch starts, or a sof beat in mid-line, can still begin
+// such a line, and a beat of line T+33 or later then waits in the input
+// register until the reads are done.
 module dfc_line_writer (
   input  logic        clk,
   input  logic        rst_n,
@@ -143,9 +144,9 @@ module dfc_line_writer (
   end
 
   // Input register. Every stored beat lies 15 to 33 lines after the top line
-  // of a fetch that is starting or reading, so six bits of the difference
-  // suffice. Line T+32 itself may be written at once, because the fetch reads
-  // its slot in the first tile row, ahead of the writer.
+  // of a fetch that is reading, so six bits of the difference suffice. Line
+  // T+32 itself may be written at once, because the fetch reads its slot in
+  // the first tile row, ahead of the writer.
   logic        input_valid;
   logic [5:0]  input_line;
   logic [6:0]  input_beat;
@@ -172,10 +173,9 @@ module dfc_line_writer (
     end
   end
 
-  // Ready for the next cycle. A fetch that starts or reads in this cycle may
-  // still read in the next one, so the hold is judged against it: ready is
-  // low before the first beat of a line 32 or more after its top line, and
-  // while a beat waits in the input register.
+  // Ready for the next cycle. While the fetch reads, ready is low before the
+  // first beat of a line 32 or more after its top line, and while a beat
+  // waits in the input register.
   logic [5:0] distance;
   logic [5:0] distance_plus_one;
   logic [5:0] distance_plus_two;

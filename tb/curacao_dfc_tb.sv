@@ -279,6 +279,7 @@ module curacao_dfc_tb;
     int found;
     found = -1;
     received_words.push_back(word);
+    check_overwrite(word[11:0]);
     for (int k = result_position; k < result_count; k++) begin
       if (!result_resolved[k] && result_records[k][11:0] == word[11:0]) begin
         if (found < 0) found = k;
@@ -342,6 +343,93 @@ module curacao_dfc_tb;
     if (!seen) fail($sformatf("tag %03h never came out as a result; the rule gives %016h", tag, word));
   endtask
 
+  // Overwrite rule at the ports. The bench numbers the lines itself and resolves each
+  // descriptor to its top line T by the rules of the specification. A blob that comes out was
+  // fetched from edge S >= D + 2, D being its descriptor's transfer, and lines T+32 on reuse
+  // the slots of its patch. Line T+32 may begin at S at the earliest. Of lines T+33 on, one
+  // beat at most is taken before the fetch has issued its reads, since it waits in the
+  // writer's input register, and the next beat comes at S + PATCH_READS + 1 at the earliest.
+  localparam int PATCH_READS = 32;
+  localparam int LINE_INDEX_MODULUS = 8192;
+
+  int track_lines = 0;
+  bit track_begun = 0;
+  int track_frame_cur = 0;
+  int track_frame_prev = 0;
+  bit track_cur_valid = 0;
+  bit track_prev_valid = 0;
+  int line_first_beat [MAX_BEATS];
+  int descriptor_top [MAX_DESCRIPTORS];
+  int tag_descriptor [4096] = '{default: -1};
+
+  task automatic track_beat(input int index);
+    if (pix_sof) begin
+      if (track_begun) track_lines++;
+      track_frame_prev = track_frame_cur;
+      track_prev_valid = track_cur_valid;
+      track_frame_cur = track_lines;
+      track_cur_valid = 1'b1;
+      track_begun = 1'b0;
+    end
+    if (!track_begun) line_first_beat[track_lines] = index;
+    track_begun = 1'b1;
+    if (pix_eol) begin
+      track_lines++;
+      track_begun = 1'b0;
+    end
+  endtask
+
+  // A core reset restarts the line count and forgets both frame starts
+  task automatic track_reset();
+    if (track_begun) track_lines++;
+    track_begun = 1'b0;
+    track_cur_valid = 1'b0;
+    track_prev_valid = 1'b0;
+  endtask
+
+  function automatic int resolve_top(input logic [31:0] word);
+    int index;
+    int current;
+    int previous;
+    index = int'(word[19:7]);
+    if (!track_cur_valid) return -1;
+    current = track_lines - track_frame_cur;
+    if (index <= current)
+      return track_frame_cur + index + (current - index) / LINE_INDEX_MODULUS * LINE_INDEX_MODULUS;
+    previous = track_frame_cur - track_frame_prev;
+    if (track_prev_valid && index < previous)
+      return track_frame_prev + index + (previous - 1 - index) / LINE_INDEX_MODULUS * LINE_INDEX_MODULUS;
+    return -1;
+  endfunction
+
+  // The result names its descriptor by tag, the latest one transferred with it
+  task automatic check_overwrite(input logic [11:0] tag);
+    int descriptor;
+    int top;
+    int start;
+    int begun;
+    int first;
+    descriptor = tag_descriptor[tag];
+    if (descriptor < 0) return;
+    top = descriptor_top[descriptor];
+    if (top < 0) return;
+    start = int'(descriptor_fire_cycle[descriptor]) + 2;
+    begun = track_lines + int'(track_begun);
+    if (begun > top + 32) begin
+      first = line_first_beat[top + 32];
+      if (int'(beat_fire_cycle[first]) < start)
+        fail($sformatf("descriptor %0d fetched, but line T+32 began %0d cycles after it",
+                       descriptor, int'(beat_fire_cycle[first]) - int'(descriptor_fire_cycle[descriptor])));
+    end
+    if (begun > top + 33) begin
+      first = line_first_beat[top + 33];
+      if (first + 1 < beats_done && int'(beat_fire_cycle[first + 1]) < start + PATCH_READS + 1)
+        fail($sformatf("descriptor %0d: beat %0d of line T+33 on taken %0d cycles after it, while its fetch could read",
+                       descriptor, first + 1,
+                       int'(beat_fire_cycle[first + 1]) - int'(descriptor_fire_cycle[descriptor])));
+    end
+  endtask
+
   // Core side monitor: samples every signal as it stands at the rising edge
   bit pix_fire = 0;
   bit desc_fire = 0;
@@ -360,6 +448,7 @@ module curacao_dfc_tb;
 
     // Nothing is taken or offered in reset, and everything works from the first cycle after it
     if (quiet) begin
+      track_reset();
       if (pix_ready !== 1'b0) fail("pix_ready high in core reset");
       if (desc_ready !== 1'b0) fail("desc_ready high in core reset");
       if (res_valid !== 1'b0) fail("res_valid high in core reset");
@@ -387,6 +476,8 @@ module curacao_dfc_tb;
         fail("descriptor taken that the bench did not send");
       end else begin
         descriptor_fire_cycle[descriptors_done] = cycle;
+        descriptor_top[descriptors_done] = resolve_top(desc_data);
+        tag_descriptor[desc_data[31:20]] = descriptors_done;
         if (descriptor_same_beat(descriptors_done)
             && !(pix_fire && beats_done == descriptor_after(descriptors_done)))
           fail($sformatf("descriptor %0d not taken in the cycle of beat %0d", descriptors_done,
@@ -396,7 +487,10 @@ module curacao_dfc_tb;
     end
 
     if (pix_fire) begin
-      if (beats_done < MAX_BEATS) beat_fire_cycle[beats_done] = cycle;
+      if (beats_done < MAX_BEATS) begin
+        beat_fire_cycle[beats_done] = cycle;
+        track_beat(beats_done);
+      end
       beats_done++;
     end
 

@@ -1280,15 +1280,18 @@ def overwrite(case):
     case.sync()
     case.wait_results(800)
 
-    # A one-beat line T+32 taken as the fetch starts: the start of line T+33 waits for the reads
+    # A one-beat line T+32 taken as the fetch starts: the start of line T+33 is taken at the
+    # next edge and parked, and the beat after it waits for the reads
     index = case.blob(32, 0, margin=False)
     beat = case.offer(index, 2)
     case.part(11, 0, 1, eol=True, hold=True)
     second = case.beats
-    case.line(12, hold=True)
+    case.part(12, 0, 1, hold=True)
+    case.part(12, 1, 128, eol=True, hold=True)
     case.release()
     case.taken_at(index, beat, HEAD_CYCLES)
-    case.hold_check(index, second, 3)
+    case.taken_at(index, second, HEAD_CYCLES + 1)
+    case.hold_check(index, second + 1, HEAD_CYCLES + 2)
     case.sync()
     case.wait_results(800)
 
