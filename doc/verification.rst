@@ -207,7 +207,9 @@ prints as a ``BENCH INFO`` line.
 
 Four mutants of the last mutant run (27 of 30 caught over all modules and 19
 of 20 in control logic, with lines at 100% and branches at 429 of 430) are
-not caught by any port-level test:
+not caught by any port-level test. The mutant and coverage runs on the RTL
+with the writer hold of R12 gave the same figures and the same four
+survivors:
 
 - The line buffer write select of one bank without the bank stop lets a
   write issued at edge 3 of the core reset sequence land at edge 4. The
