@@ -460,8 +460,10 @@ Where requests meet
      - The descriptor is resolved against the writer state before the beat.
        Its age counts the line that the beat completes, if any.
    * - writer and fetch on one bank
-     - They use different ports. The writer never begins a line in a slot
-       that a running fetch still has to read (see the writer hold).
+     - They use different ports. The writer never writes a slot that a
+       running fetch still has to read. A line start taken at the edge after
+       the fetch starts may wait in the input register until the reads are
+       done (see the writer hold).
    * - selected entry reaches the overwrite point
      - A selected entry whose top line is intact when it can be fetched is
        fetched, otherwise it is dropped. The first beat of line ``T + 32``
