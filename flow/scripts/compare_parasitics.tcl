@@ -19,15 +19,46 @@ proc path_points {path} {
   return $points
 }
 
-proc net_capacitance {pin corner} {
-  set text [sta::report_net_cmd [get_nets -of_objects [get_pins $pin]] {} $corner 4]
-  return $text
+# Wire capacitance of every signal net at the slow corner, by name
+proc wire_capacitances {} {
+  set scene [sta::find_scene $::slow_corner]
+  set result {}
+  foreach net [get_nets *] {
+    dict set result [get_full_name $net] [$net wire_capacitance $scene "max"]
+  }
+  return $result
+}
+
+# Totals and the spread of the ratio to the extraction over nets with at least 2 fF of
+# extracted wire
+proc compare_capacitances {label estimate extracted} {
+  set total_estimate 0.0
+  set total_extracted 0.0
+  set ratios {}
+  dict for {name value} $extracted {
+    if {![dict exists $estimate $name]} {
+      continue
+    }
+    set guess [dict get $estimate $name]
+    set total_estimate [expr {$total_estimate + $guess}]
+    set total_extracted [expr {$total_extracted + $value}]
+    if {$value > 2e-15 && $guess > 0} {
+      lappend ratios [expr {$value / $guess}]
+    }
+  }
+  set ratios [lsort -real $ratios]
+  set count [llength $ratios]
+  puts [format "wire capacitance, %s: estimate %.1f pF, extracted %.1f pF, ratio %.3f; per net (%d nets) median %.3f, 10%% %.3f, 90%% %.3f" \
+          $label [expr {$total_estimate * 1e12}] [expr {$total_extracted * 1e12}] \
+          [expr {$total_extracted / $total_estimate}] $count [lindex $ratios [expr {$count / 2}]] \
+          [lindex $ratios [expr {$count / 10}]] [lindex $ratios [expr {$count * 9 / 10}]]]
 }
 
 # Extracted paths
 foreach corner $corners {
   read_spef -corner $corner $::env(COMPARE_SPEF_$corner)
 }
+set extracted_caps [wire_capacitances]
 set paths {}
 foreach path [find_timing_paths -path_delay max -corner $slow_corner -group_path_count $path_count \
                 -endpoint_path_count 1 -sort_by_slack] {
@@ -65,6 +96,7 @@ proc retime {paths} {
 
 estimate_parasitics -placement
 set placed [retime $paths]
+compare_capacitances placement [wire_capacitances] $extracted_caps
 
 foreach {layer reserve} {met1 0.5 met2 0.35 met3 0.15 met4 0.1} {
   set_global_routing_layer_adjustment $layer $reserve
@@ -72,6 +104,7 @@ foreach {layer reserve} {met1 0.5 met2 0.35 met3 0.15 met4 0.1} {
 global_route -allow_congestion
 estimate_parasitics -global_routing
 set routed [retime $paths]
+compare_capacitances "global route" [wire_capacitances] $extracted_caps
 
 # Report: slack per path, then the stages whose delay grew most from the global-route
 # estimate to the extraction

@@ -25,14 +25,16 @@ foreach {layer reserve} $layer_reserves {
 global_route -congestion_report_file $out_dir/6_1_grt_congestion.rpt -verbose
 
 # Timing repair on global-route parasitics
+# The incremental router stopped inside repair_timing with an edge usage of 65535
+# (GRT-0229), so the repairs see the first route's parasitics, with placement estimates
+# on the nets they change, and the whole block is routed again after them.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 detailed_placement
 check_legal_placement
-global_route -end_incremental -congestion_report_file $out_dir/6_1_grt_congestion_repair.rpt
+global_route -congestion_report_file $out_dir/6_1_grt_congestion_repair.rpt -verbose
 
 # Antennas
 # The bank pins carry the gate area that the platform's copy of the SRAM view adds.
