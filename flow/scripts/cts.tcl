@@ -70,11 +70,16 @@ proc capture_flops {net} {
   return $found
 }
 
-# Each bank's read clock pin moves from the macro tree to the net that feeds the leaf
-# buffer of its earliest capture flop, so the bank clock leads all its capture flops by
-# about one buffer delay. A macro-tree buffer left without a load is removed.
+# Each bank's read clock pin moves from the macro tree to a buffer of its own, fed from
+# the net two levels above the leaf of its earliest capture flop and placed halfway
+# between that net's driver and the bank. The bank clock then passes one buffer where the
+# capture flops pass two, and leads them by about one buffer delay, and neither half of
+# the long wire breaks the clock slew limit. A macro-tree buffer left without a load is
+# removed.
 proc hang_banks_on_capture_tree {} {
   set moved 0
+  set buffered {}
+  set first {}
   foreach bank [banks] {
     set name [$bank getName]
     set port [expr {[string match u_tree_bank_* $name] ? 0 : 1}]
@@ -101,10 +106,19 @@ proc hang_banks_on_capture_tree {} {
       fail "the capture flops of bank $name hang on no clock buffer"
     }
     set parent [[[$leaf getInst] findITerm A] getNet]
+    set upper [$parent getFirstOutput]
+    if {$upper ne "NULL" && [regexp {__clkbuf_} [[[$upper getInst] getMaster] getName]]} {
+      set parent [[[$upper getInst] findITerm A] getNet]
+    }
+    dict set first $name/clk$port [get_full_name [get_pins [$earliest getName]/CLK]]
     set clock_pin [$bank findITerm clk$port]
     set old [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $parent
+    lassign [[[$parent getFirstOutput] getInst] getLocation] x y
+    set box [$clock_pin getBBox]
+    lappend buffered $name/clk$port [list [expr {($x + [$box xCenter]) / 2.0 / $::dbu}] \
+                                       [expr {($y + [$box yCenter]) / 2.0 / $::dbu}]]
     incr moved
 
     # Unloaded macro-tree buffers
@@ -120,7 +134,46 @@ proc hang_banks_on_capture_tree {} {
       set old $above
     }
   }
-  puts "clock plan: $moved bank read clocks moved to their capture flops' trees"
+
+  # Buffers beside the pins, once the estimates follow the moves
+  estimate_parasitics -placement
+  foreach {pin location} $buffered {
+    set buffer [string map {. _ / _ [ _ ] _} $pin]_buffer
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $location \
+      -buffer_name $buffer -net_name ${buffer}_net
+  }
+
+  # A bank whose long wire still leaves it within 0.1 ns of its earliest capture flop
+  # takes its buffer's input one level further up the tree
+  estimate_parasitics -placement
+  set lifted 0
+  for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    dict for {pin earliest} $first {
+      set lead [expr {[get_property [get_pins $earliest] arrival_max_rise] - [get_property [get_pins $pin] arrival_max_rise]}]
+      puts [format "clock plan: %s leads %s by %.3f ns, slew %.3f ns" $pin $earliest $lead \
+              [get_property [get_pins $pin] slew_max_rise]]
+      if {$lead >= 0.1} {
+        continue
+      }
+      set buffer [[[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput] getInst]
+      set input [$buffer findITerm A]
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set above [[[$driver getInst] findITerm A] getNet]
+      $input disconnect
+      $input connect $above
+      incr changed
+      incr lifted
+    }
+    if {!$changed} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  puts "clock plan: $moved bank read clocks moved to their capture flops' trees, $lifted buffers lifted a level"
 }
 
 # Spread of the register clock arrivals of each clock, and the clock pins over the slew
@@ -181,6 +234,50 @@ proc buffer_trunk {port step} {
   puts [format "clock trunk %s: %.0f um to its loads, %d repeaters" $port $length $repeaters]
 }
 
+# Clock pins over the slew limit
+# A few leaf clusters end far from their buffer, and the line-buffer banks' write clock
+# pins share leaves across columns. The slow register pins of a leaf get one buffer at
+# their centre, and a slow write clock pin a buffer of its own halfway along its wire. Sign-off holds clock
+# pins to 150 ps at the typical corner, about 250 ps here at the slow one; the limit
+# given leaves room for routing.
+proc buffer_slow_clock_pins {limit kind} {
+  set groups {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set bank [[[$iterm getInst] getMaster] isBlock]
+    set box [$iterm getBBox]
+    if {$kind eq "banks" && $bank && [string match u_line_buffer*/clk0 [get_full_name $pin]]} {
+      lassign [[[[$iterm getNet] getFirstOutput] getInst] getLocation] x y
+      dict set groups [get_full_name $pin] [list [list $pin [expr {([$box xCenter] + $x) / 2}] \
+                                                  [expr {([$box yCenter] + $y) / 2}]]]
+    } elseif {$kind eq "registers" && !$bank} {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list $pin [$box xCenter] [$box yCenter]]
+    }
+  }
+  set count 0
+  dict for {key members} $groups {
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach member $members {
+      lassign $member pin px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      lappend pins $pin
+    }
+    set location [list [expr {$x / [llength $members] / $::dbu}] [expr {$y / [llength $members] / $::dbu}]]
+    set name clock_slew_buffer_${kind}_$count
+    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $location \
+      -buffer_name $name -net_name ${name}_net
+    incr count
+  }
+  estimate_parasitics -placement
+  puts "clock slew: $count buffers before $kind clock pins over [format %.2f $limit] ns"
+}
+
 switch -- $step {
   tree {
     read_constraints
@@ -224,8 +321,11 @@ switch -- $step {
     # Bank read clocks
     # The half-cycle read loses any time by which the bank clock lags its capture flops.
     # The tree builder puts the banks on the gates' tree, up to 1.1 ns behind them.
+    buffer_slow_clock_pins 0.2 registers
+    report_tree_spread "slew"
     hang_banks_on_capture_tree
     estimate_parasitics -placement
+    buffer_slow_clock_pins 0.2 banks
     report_tree_spread "banks"
 
     # Ring tree against the core tree, for the shift mode
