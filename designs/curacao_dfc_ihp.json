@@ -40,13 +40,14 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=core_reset",
+      "+test=core_reset +clock_gates",
       "+test=ring_reset",
       "+test=handshake",
       "+test=config",
       "+test=markers",
       "+test=backpressure",
       "+test=overwrite",
+      "+test=writer_hold",
       "+test=trees",
       "+test=random +seed=1"
     ]

@@ -48,6 +48,7 @@ module curacao_dfc_tb;
   localparam logic [15:0] ADDRESS_CONTROL = 16'h0000;
   localparam logic [15:0] ADDRESS_STATUS = 16'h0001;
   localparam logic [15:0] ADDRESS_THRESHOLD = 16'h0002;
+  localparam logic [15:0] ADDRESS_SCALE = 16'h0004;
   localparam logic [15:0] ADDRESS_DROP_STALE = 16'h0012;
   localparam logic [15:0] ADDRESS_DROP_UNRESOLVED = 16'h0013;
   localparam logic [15:0] ADDRESS_TREE = 16'h8000;
@@ -114,6 +115,7 @@ module curacao_dfc_tb;
   logic ring_in_valid = 1'b0;
   logic [7:0] ring_in_data = '0;
   logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
   wire ring_out_valid;
   wire [7:0] ring_out_data;
   wire [7:0] scan_out;
@@ -138,7 +140,7 @@ module curacao_dfc_tb;
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
-    .scan_en(1'b0),
+    .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(8'h00),
     .scan_out(scan_out)
@@ -1577,6 +1579,227 @@ module curacao_dfc_tb;
     end
   endtask
 
+  // Bank stop at the core reset. A line of slot j (bank j) is cut by a core reset, with the
+  // beats taken at edges 1 to 4 of the reset sequence all 0xFF over zeros. After the reset a
+  // one-beat line in the same slot leaves those words stale, and a blob over them reads them
+  // back. Four trees count the pixels above zero in steps of four, so the result shows how
+  // many of the four beats reached the bank. Every bank is deselected at edge 3, so that number
+  // must be the same for all eight banks, and the beat taken at edge 4 never lands.
+  localparam int STOP_SOURCE_ZERO = 62;
+  localparam int STOP_SOURCE_ONES = 63;
+  localparam int STOP_COLUMN = 4;
+
+  task automatic stream_lines(input int source, input int beats, input int repeats, input bit sof, input bit eol);
+    line_records[record_count] = {16'(repeats), 16'(beats), 16'h0000, 5'b0, 1'b0, eol, sof, 8'(source)};
+    record_count++;
+    beat_total += beats * repeats;
+  endtask
+
+  task automatic stop_pulse(input int cycles);
+    @(negedge clk);
+    #2;
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    #2;
+    rst_n = 1'b1;
+    repeat (6) @(negedge clk);
+  endtask
+
+  function automatic logic [63:0] stop_expected(input int landed, input logic [11:0] tag);
+    logic [11:0] below;
+    logic [11:0] above;
+    below = 12'(4 - landed);
+    above = 12'(landed);
+    return {12'd0, 12'd0, above, below, 1'b0, below == above, above > below ? 2'd1 : 2'd0, tag};
+  endfunction
+
+  task automatic bank_stop_sweep();
+    int first_landed;
+    int cut_beat;
+    int waited;
+    logic [63:0] word;
+    logic [11:0] tag;
+    int landed;
+
+    if (beats_done != beat_total || descriptors_done != descriptor_count) begin
+      fail("bank stop sweep: the program left beats or descriptors unsent");
+      return;
+    end
+    random_gaps = 1'b0;
+    offer_beat = -1;
+    res_mode = 0;
+    beat_limit = beat_total;
+    for (int word_index = 0; word_index < 128; word_index++) begin
+      line_library[STOP_SOURCE_ZERO * 128 + word_index] = 32'h0000_0000;
+      line_library[STOP_SOURCE_ONES * 128 + word_index] = 32'hFFFF_FFFF;
+    end
+    first_landed = -1;
+
+    for (int bank = 0; bank < 8; bank++) begin
+      stop_pulse(8);
+
+      // Trees 0 to 3 split the area at 2, 6, 10 and 14; the others add nothing
+      if (bank == 0) begin
+        for (int tree = 0; tree < 16; tree++) begin
+          if (tree < 4) begin
+            write_word_retry(ADDRESS_TREE + 16'(tree * 64), {1'b0, 5'd4, 16'(4 * tree + 2), 4'd0, 6'd1});
+            write_word_retry(ADDRESS_TREE + 16'(tree * 64 + 1), {1'b1, 21'd0, 2'd0, 8'd1});
+            write_word_retry(ADDRESS_TREE + 16'(tree * 64 + 2), {1'b1, 21'd0, 2'd1, 8'd1});
+          end else begin
+            write_word_retry(ADDRESS_TREE + 16'(tree * 64), {1'b1, 21'd0, 2'd3, 8'd0});
+          end
+        end
+      end
+
+      // Slot j holds zeros, then 31 short lines bring the writer back to it
+      if (bank > 0) stream_lines(STOP_SOURCE_ZERO, 1, bank, 1'b0, 1'b1);
+      stream_lines(STOP_SOURCE_ZERO, 8, 1, 1'b0, 1'b1);
+      stream_lines(STOP_SOURCE_ZERO, 1, 31, 1'b0, 1'b1);
+      stream_lines(STOP_SOURCE_ZERO, 4, 1, 1'b0, 1'b0);
+      cut_beat = beat_total;
+      stream_lines(STOP_SOURCE_ONES, 4, 1, 1'b0, 1'b0);
+      beat_limit = beat_total;
+
+      // rst_n falls as the first 0xFF beat is offered, so edge 1 takes it
+      wait_beats(cut_beat, 2000);
+      #2;
+      rst_n = 1'b0;
+      repeat (12) @(negedge clk);
+      if (beats_done != cut_beat + 4)
+        fail($sformatf("bank stop %0d: %0d of the four beats offered as rst_n fell taken", bank,
+                       beats_done - cut_beat));
+      #2;
+      rst_n = 1'b1;
+
+      // A new frame, a one-beat line in slot j and a blob over the stale words
+      tag = 12'hE00 + 12'(bank);
+      stream_lines(STOP_SOURCE_ZERO, 1, 1, 1'b1, 1'b1);
+      if (bank > 0) stream_lines(STOP_SOURCE_ZERO, 1, bank, 1'b0, 1'b1);
+      descriptor_records[descriptor_count] = {7'd0, 1'b0, 8'd0, 24'hFF_FFFF, 24'(beat_total),
+                                              tag, 13'(bank), 7'(STOP_COLUMN)};
+      descriptor_count++;
+      stream_lines(STOP_SOURCE_ZERO, 2 * STOP_COLUMN, 15, 1'b0, 1'b1);
+      beat_limit = beat_total;
+      repeat (6) @(negedge clk);
+      write_word_retry(ADDRESS_CONTROL, 32'h1);
+
+      waited = 0;
+      while (res_valid !== 1'b1 && waited < 5000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (res_valid !== 1'b1) begin
+        fail($sformatf("bank stop %0d: no result", bank));
+        continue;
+      end
+      word = res_data;
+      landed = int'(word[39:28]);
+      $display("BENCH INFO: bank stop %0d: %0d of the beats taken at edges 1 to 4 reached the bank", bank, landed);
+      if (landed > 3 || word !== stop_expected(landed, tag))
+        fail($sformatf("bank stop %0d: result %016h, no count of 0 to 3 words landed gives it", bank, word));
+      else if (first_landed < 0)
+        first_landed = landed;
+      else if (landed != first_landed)
+        fail($sformatf("bank stop %0d: %0d words of the cut line landed, %0d in bank 0", bank, landed,
+                       first_landed));
+    end
+
+    // The held result goes with a last reset
+    stop_pulse(8);
+    res_mode = 1;
+  endtask
+
+  // Clock gates in test mode. With scan_en high every gate passes clk, so each register behind
+  // a gate takes its D input at every edge. Without stitched chains the queue slots then load
+  // the descriptor at the port, and THRESHOLD and the scales the data of the last ring write,
+  // so all of them must come out changed. This needs a netlist without scan chains, where
+  // scan_en has no other effect, and the trees and zero line of the bank stop sweep.
+  localparam logic [11:0] GATE_TAG = 12'hABC;
+
+  task automatic clock_gate_bypass();
+    logic [15:0] address [5];
+    logic [31:0] written [5];
+    logic [31:0] value;
+    logic [31:0] last_data;
+    int start;
+    int first_beat;
+    logic [63:0] held_result;
+
+    write_word_retry(ADDRESS_CONTROL, 32'h0);
+    start = int'(cycle);
+    value = '0;
+    while (value[1:0] != 2'b11 && int'(cycle) - start < 20000) read_word(ADDRESS_STATUS, value);
+    if (value[1:0] != 2'b11 || value[5]) begin
+      fail($sformatf("clock gate run: STATUS %08h, not idle with queue and results empty", value));
+      return;
+    end
+
+    // Sixteen blobs fill the queue while the block is disabled
+    queue_may_fill = 1'b1;
+    first_beat = beat_total;
+    stream_lines(STOP_SOURCE_ZERO, 8, 1, 1'b1, 1'b1);
+    stream_lines(STOP_SOURCE_ZERO, 8, 20, 1'b0, 1'b1);
+    for (int blob = 0; blob < 16; blob++) begin
+      descriptor_records[descriptor_count] = {7'd0, 1'b0, 8'd0, 24'hFF_FFFF, 24'(first_beat + 40),
+                                              12'hD00 + 12'(blob), 13'(blob % 5), 7'd0};
+      descriptor_count++;
+    end
+    beat_limit = beat_total;
+    wait_beats(beat_total, 5000);
+    wait_descriptors(descriptor_count, 100);
+    repeat (8) @(negedge clk);
+    read_word(ADDRESS_STATUS, value);
+    if (value[2:0] != 3'b101) fail($sformatf("clock gate run: STATUS %08h with the queue full", value));
+
+    address[0] = ADDRESS_THRESHOLD;
+    written[0] = 32'h0011_0022;
+    for (int k = 0; k < 4; k++) begin
+      address[k + 1] = ADDRESS_SCALE + 16'(k);
+      written[k + 1] = 32'h1111_1111 * 32'(k + 1);
+    end
+    foreach (address[i]) write_word(address[i], written[i]);
+
+    // The last write leaves data that differs from every register in its implemented bits
+    last_data = 32'h5A5A_5A5A;
+    write_word(ADDRESS_CONTROL, last_data);
+    foreach (address[i]) begin
+      read_word(address[i], value);
+      if (value !== written[i]) fail($sformatf("register %04h reads %08h before scan_en, written %08h",
+                                               address[i], value, written[i]));
+    end
+
+    // An idle descriptor at the port names line 2, column 0. The result register still holds the
+    // last result of the bank stop sweep, and the engine's result word differs from it.
+    @(negedge clk);
+    held_result = res_data;
+    desc_data = {GATE_TAG, 13'd2, 7'd0};
+    test_mode = 1'b1;
+    @(negedge clk);
+    scan_en = 1'b1;
+    repeat (4) @(negedge clk);
+    scan_en = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b0;
+
+    foreach (address[i]) begin
+      read_word(address[i], value);
+      if (value === written[i])
+        fail($sformatf("register %04h kept %08h through four clk edges with scan_en high", address[i], value));
+      $display("BENCH INFO: register %04h reads %08h after scan_en, %08h before", address[i], value, written[i]);
+    end
+    if (res_valid !== 1'b0 || res_data === held_result)
+      fail($sformatf("res_data kept %016h through four clk edges with scan_en high", res_data));
+
+    // Every queued blob now carries the port's descriptor, and its patch is all zero
+    for (int blob = 0; blob < 16; blob++) begin
+      result_records[result_count] = {32'd0, stop_expected(0, GATE_TAG)};
+      result_count++;
+    end
+    write_word(ADDRESS_CONTROL, 32'h1);
+    wait_results(result_count, 5000);
+    queue_may_fill = 1'b0;
+  endtask
+
   // Watchdog
   int watchdog_cycles = 2000000;
 
@@ -1633,6 +1856,10 @@ module curacao_dfc_tb;
     repeat (4) @(negedge ring_clk);
 
     run_program();
+    if (test_name == "core_reset") begin
+      bank_stop_sweep();
+      if ($test$plusargs("clock_gates")) clock_gate_bypass();
+    end
 
     // Nothing else may arrive
     repeat (300) @(negedge clk);
