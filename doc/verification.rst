@@ -166,9 +166,9 @@ only at a ``clk`` edge belongs in the kit wrappers as an assertion.
 The writer hold for an entry that is selected behind a younger head is not
 driven on its own.
 
-The bank stop at edge 3 of the core reset sequence is not seen at the ports,
-so the bench cannot tell a tree word access made at edge 3 from one dropped at
-edge 4. The handshake run accepts either, as long as the word holds the old
+At the tree banks the bank stop at edge 3 of the core reset sequence is not
+seen at the ports, so the bench cannot tell a tree word access made at edge 3
+from one dropped at edge 4. The handshake run accepts either, as long as the word holds the old
 or the new value and no other word changes.
 
 The interface lets ``pix_ready`` and ``desc_ready`` be high in the cycle after
@@ -178,27 +178,103 @@ beat or descriptor waiting through the reset at the first or second edge after
 the release. The RTL takes it at the second, which the ``core_reset`` run
 prints as a ``BENCH INFO`` line.
 
-Four mutants of the last mutant run (27 of 30 caught over all modules and 19
-of 20 in control logic, with lines at 100% and branches at 429 of 430) are
-not caught by any port-level test:
+The branch left uncovered is a ``pix_sof`` beat that also carries ``pix_eol``
+while the current line holds beats, which no run sends.
 
-- The line buffer write select of one bank without the bank stop lets a
-  write issued at edge 3 of the core reset sequence land at edge 4. The
-  interface keeps the line buffer across the reset but does not say how many
-  cycles a beat takes to reach its bank, so a design that wrote the beat taken
-  at edge 3 at that same edge would leave the same contents, and no port can
-  tell the two apart.
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control
+logic, and counts one as caught when some bench run fails or hangs with it.
+The figures below come from ``signoff run signoff/curacao_dfc.toml --only
+mutants`` and ``signoff run signoff/curacao_dfc_ihp.toml --only mutants`` on
+the bench of commit ``853016a``.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - ``curacao_dfc`` (sky130)
+     - 28 of 30
+     - 19 of 20
+   * - ``curacao_dfc_ihp``
+     - 27 of 30
+     - 19 of 20
+
+The bench and coverage runs of both levels on the same commit (``--only
+bench,coverage``) passed every run, with lines at 100% and branches at 429 of
+430.
+
+Two scenarios answer mutants that the other runs miss:
+
+- The ``core_reset`` run ends with a bank stop sweep. For each bank ``j`` it
+  writes zeros into slot ``j``, brings the writer back to that slot 32 lines
+  later and cuts the line with a core reset, so that the beats taken at edges
+  1 to 4 of the reset sequence carry 0xFF. After the reset a one-beat line in
+  slot ``j`` leaves those words stale, and a blob at column 4 reads them. Four
+  trees split the shape area at 2, 6, 10 and 14, so the class scores give the
+  number of 0xFF words that reached the bank. The interface does not say how
+  many cycles a beat takes to its bank, but every bank is deselected at edge
+  3, so the count must be the same for all eight banks, and the beat taken at
+  edge 4 must never land. The RTL lands one word in every bank. With the stop
+  missing on the write select of bank 5, bank 5 lands two and the run fails.
+- With ``+clock_gates`` the same run then fills the queue with 16 blobs while
+  the block is disabled, writes ``THRESHOLD`` and the scales, and raises
+  ``test_mode`` and ``scan_en`` for four ``clk`` edges with another
+  descriptor held on ``desc_data``. Every clock gate then passes ``clk``, so
+  the registers behind them take their D inputs: the queue slots take the
+  descriptor at the port, the configuration registers take the data of the
+  last ring write, and ``res_data`` changes while ``res_valid`` is low. The
+  run reads the registers back changed and requires all 16 results to carry
+  the port's tag. With the test enable of one queue slot's gate tied low, that
+  slot keeps its own tag and the run fails.
+
+The clock gate scenario runs on the IHP level alone. There the netlist is the
+synthesized one without scan chains, where ``scan_en`` only opens the gates.
+The sky130 bench also runs on the final netlist, whose chains are stitched, and
+raising ``scan_en`` there shifts every flop. The sky130 configuration lists
+``scan_en`` as an input held low, so sign-off would set aside a mutant that
+shows only through a clock gate's test enable there. Shifting itself is left
+to the scan shift simulation.
+
+Both checks were seen to fail on a bad design. Each was run on a copy of the
+RTL with one change: the write select of bank 5 without ``core_stop_n``, the
+test enable of queue slot 4's gate tied low, and the test enable of the
+threshold gate and of the result output gate tied low. Each failed its check
+(``bank stop 5: 2 words of the cut line landed, 1 in bank 0``, a missing
+result for tag ``ABC``, ``register 0002 kept 00110022``, ``res_data kept``).
+
+These mutants survive, and none of them changes anything that the interface
+defines:
+
 - The first stage of the ring side's core-status synchronizer without its
-  reset shows the acknowledge or the core-reset status one ``ring_clk`` cycle
-  earlier after a ring reset. That lies within the two cycles that the
-  synchronizer leaves open, so no status that the interface defines changes.
-- The fetch's read enable stuck at 1 adds line-buffer reads that no output
-  uses.
-- The moments unit's result register loaded on every cycle holds the same
-  value until the next patch's first slice. By the rule for ``patch_ready``
-  the feature vector has taken the entries before that slice.
+  reset (both levels). After a ring reset the ring side then sees the
+  acknowledge or the core-reset status as it stood at the releasing edge,
+  where the design samples it first at the next edge. It differs only when
+  that signal falls in the one ``ring_clk`` cycle after the release and a
+  packet starts in that cycle. The access is then answered busy or core reset
+  where it would have been made. Any two-flop synchronizer may see an
+  asynchronous fall one edge later, and the interface does not say at which
+  edge the ring side sees it.
+- The fetch's read issue stuck at 1 in the read enables (both levels). The
+  line buffer is then read on every cycle at the address of the queue head,
+  and the captured words travel down the read path with ``slice_valid`` low,
+  so no feature unit takes them. The extra reads show only at the banks'
+  read pins.
+- The moments unit's result register loaded on every cycle (control logic,
+  both levels). It holds the same value until the next patch's first slice,
+  and by the rule for ``patch_ready`` the feature vector has loaded its front
+  buffer before that slice.
+- The IHP tree bank's read enable held high during writes (IHP only). The
+  macro then writes through, so its read data shows the written word after a
+  ring write. The answer register takes it, but the reply to a write carries
+  no read data, and the next read or tree walk reads its node afresh.
 
-A bench assertion on the internal interfaces would catch the last two, but the
-bench is not allowed to reach inside the design. The branch left uncovered is
-a ``pix_sof`` beat that also carries ``pix_eol`` while the current line holds
-beats, which no run sends.
+The bench may not reach inside the design, so these are left to the bank
+pins and internal interfaces, which it cannot see. The bank stop sweep compares
+the banks with each other, so a stop lost on every bank at once would pass it.
+The clock gate scenario clocks the vector's front buffer and the spare result
+register too, but does not check them, because the next blob overwrites both.
