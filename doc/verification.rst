@@ -206,7 +206,9 @@ the bench of commit ``853016a``.
 
 The bench and coverage runs of both levels on the same commit (``--only
 bench,coverage``) passed every run, with lines at 100% and branches at 429 of
-430.
+430. On the synthesized netlists of both levels every run also passed from
+the four starts of ``--only gatesim``. The sky130 final netlist was not built
+for these runs, so the new scenarios have not run on it.
 
 Two scenarios answer mutants that the other runs miss:
 
