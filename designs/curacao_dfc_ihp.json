@@ -40,7 +40,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=core_reset",
+      "+test=core_reset +clock_gates",
       "+test=ring_reset",
       "+test=handshake",
       "+test=config",
