@@ -188,21 +188,15 @@ only at a ``clk`` edge belongs in the kit wrappers as an assertion.
 The writer hold for an entry that is selected behind a younger head is not
 driven on its own.
 
-<<<<<<< HEAD
 The generator gives each result record the index of the oldest descriptor in
 the queue, which names the wrong descriptor when a blob is fetched ahead of a
 younger one. The overwrite check therefore finds the descriptor by tag. The
 latency probes are single blobs in an idle block and are not affected.
 
-The bank stop at edge 3 of the core reset sequence is not seen at the ports,
-so the bench cannot tell a tree word access made at edge 3 from one dropped at
-edge 4. The handshake run accepts either, as long as the word holds the old
-=======
 At the tree banks the bank stop at edge 3 of the core reset sequence is not
 seen at the ports, so the bench cannot tell a tree word access made at edge 3
-from one dropped at edge 4. The handshake run accepts either, as long as the word holds the old
->>>>>>> wt_mutants
-or the new value and no other word changes.
+from one dropped at edge 4. The handshake run accepts either, as long as the
+word holds the old or the new value and no other word changes.
 
 The interface lets ``pix_ready`` and ``desc_ready`` be high in the cycle after
 the core reset's release but does not require it. The bench therefore holds
@@ -211,13 +205,6 @@ beat or descriptor waiting through the reset at the first or second edge after
 the release. The RTL takes it at the second, which the ``core_reset`` run
 prints as a ``BENCH INFO`` line.
 
-<<<<<<< HEAD
-Four mutants of the last mutant run (27 of 30 caught over all modules and 19
-of 20 in control logic, with lines at 100% and branches at 429 of 430) are
-not caught by any port-level test. The mutant and coverage runs on the RTL
-with the writer hold of R12 gave the same figures and the same four
-survivors:
-=======
 The branch left uncovered is a ``pix_sof`` beat that also carries ``pix_eol``
 while the current line holds beats, which no run sends.
 
@@ -291,7 +278,6 @@ result for tag ``ABC``, ``register 0002 kept 00110022``, ``res_data kept``).
 
 These mutants survive, and none of them changes anything that the interface
 defines:
->>>>>>> wt_mutants
 
 - The first stage of the ring side's core-status synchronizer without its
   reset (both levels). After a ring reset the ring side then sees the
@@ -316,11 +302,11 @@ defines:
   ring write. The answer register takes it, but the reply to a write carries
   no read data, and the next read or tree walk reads its node afresh.
 
-<<<<<<< HEAD
-A bench assertion on the internal interfaces would catch the last two, but the
-bench is not allowed to reach inside the design. The branch left uncovered is
-a ``pix_sof`` beat that also carries ``pix_eol`` while the current line holds
-beats, which no run sends.
+The bench may not reach inside the design, so these are left to the bank
+pins and internal interfaces, which it cannot see. The bank stop sweep compares
+the banks with each other, so a stop lost on every bank at once would pass it.
+The clock gate scenario clocks the vector's front buffer and the spare result
+register too, but does not check them, because the next blob overwrites both.
 
 Four blocks on one ring
 -----------------------
@@ -523,10 +509,3 @@ stays open until the synthesis of the reference inserts hold buffers or the
 reference is placed. With the core clock at 6 ns in a scratch copy of the
 constraints, the slow session failed on setup (-1.977 ns), and with the
 constraints missing both sessions failed.
-=======
-The bench may not reach inside the design, so these are left to the bank
-pins and internal interfaces, which it cannot see. The bank stop sweep compares
-the banks with each other, so a stop lost on every bank at once would pass it.
-The clock gate scenario clocks the vector's front buffer and the spare result
-register too, but does not check them, because the next blob overwrites both.
->>>>>>> wt_mutants
