@@ -64,6 +64,22 @@ read_slang --top $top -G PIXELS_PER_CYCLE=$::env(PIXELS_PER_CYCLE) --ignore-asse
 hierarchy -check -top $top
 setattr -set keep 1 {*}$macro_cells {*}$gate_cells
 
+# Register arrays
+# Unpacked arrays come from the reader as memories. They are mapped to flops here, word by
+# word, so that every flop keeps the element and bit of the RTL. The memory step of generic
+# synthesis would widen an array whose ports reach every word into one word of the whole
+# width (square_row[0][26] for bit 2 of square_row[1]), and opt_mem would drop constant
+# lanes and shift the bit numbers down. Sign-off and equivalence could then pair neither.
+yosys proc
+flatten
+opt_clean
+opt_mem_priority
+opt_mem_feedback
+memory_share
+opt_clean
+memory_collect
+memory_map
+
 # Generic synthesis
 synth -flatten -top $top -run :fine
 select -assert-none {t:$dlatch} {t:$adlatch} {t:$dlatchsr}
