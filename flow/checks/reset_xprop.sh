@@ -32,11 +32,23 @@ timeout "$limit" iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s reset_xprop_tb 
     "$checks/reset_xprop_tb.sv" > "$out/build.log" 2>&1 || fail "Icarus build failed or timed out, see $out/build.log"
 built=$SECONDS
 
-timeout "$limit" vvp -n "$out/sim.vvp" > "$out/sim.log" 2>&1
-status=$?
-grep -vE '^VCD|finish called' "$out/sim.log"
-[ $status -eq 0 ] || fail "simulation exited with $status, see $out/sim.log"
-verdict=$(grep -E '^RESET XPROP (PASS|FAIL)' "$out/sim.log" | tail -n 1)
-summary="$(grep -E 'core and .* ring samples' "$out/sim.log"), build $((built - start)) s, run $((SECONDS - built)) s"
-[[ $verdict == "RESET XPROP PASS" ]] || fail "${verdict:-no verdict from the bench}, $summary"
-echo "PASS reset_xprop: no control output unknown from the third edge of reset on, $summary"
+# One run for each power-up state of the core reset synchronizer's four flops
+states=16
+passed=0
+for state in $(seq 0 $((states - 1))); do
+    log=$out/sim_$state.log
+    timeout "$limit" vvp -n "$out/sim.vvp" +power_up=$state > "$log" 2>&1
+    status=$?
+    [ $status -eq 0 ] || fail "simulation from state $state exited with $status, see $log"
+    verdict=$(grep -E '^RESET XPROP (PASS|FAIL)' "$log" | tail -n 1)
+    summary=$(grep -E 'core and .* ring samples' "$log")
+    if [[ $verdict == "RESET XPROP PASS" ]]; then
+        passed=$((passed + 1))
+    else
+        echo "power-up state $state: ${verdict:-no verdict from the bench}, ${summary:-no sample count}"
+        grep -vE '^VCD|finish called|^RESET XPROP|core and .* ring samples' "$log"
+    fi
+done
+timing="build $((built - start)) s, run $((SECONDS - built)) s"
+[ $passed -eq $states ] || fail "$((states - passed)) of $states power-up states leave a control output unknown, $timing"
+echo "PASS reset_xprop: no control output unknown from the fourth edge of reset on, from each of $states power-up states, $summary, $timing"

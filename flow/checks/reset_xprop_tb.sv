@@ -62,6 +62,36 @@ module reset_xprop_tb;
     .scan_out(scan_out)
   );
 
+  // Power-up state of the core reset synchronizer
+  // Its four flops have no reset, and rst_n_reg selects its next state with its own output.
+  // Synthesis builds that select from AND-OR gates, which stay unknown for an unknown select
+  // even when both inputs are 0, so a four-state run never clears the flop while rst_n is
+  // low and the core reset never asserts. The flops are therefore held at a known state
+  // (bits 0 to 3 of +power_up, stage1 first) through the first core edge, as on silicon,
+  // and the script runs all 16 states.
+  int unsigned power_up;
+
+  initial begin
+    if (!$value$plusargs("power_up=%d", power_up)) begin
+      $display("+power_up is not set");
+      $display("RESET XPROP FAIL");
+      $finish;
+    end
+    if (power_up[0]) force dut.\u_core_reset_sync.stage1  = 1'b1;
+    else force dut.\u_core_reset_sync.stage1  = 1'b0;
+    if (power_up[1]) force dut.\u_core_reset_sync.stage2  = 1'b1;
+    else force dut.\u_core_reset_sync.stage2  = 1'b0;
+    if (power_up[2]) force dut.\u_core_reset_sync.stop_n_reg  = 1'b1;
+    else force dut.\u_core_reset_sync.stop_n_reg  = 1'b0;
+    if (power_up[3]) force dut.\u_core_reset_sync.rst_n_reg  = 1'b1;
+    else force dut.\u_core_reset_sync.rst_n_reg  = 1'b0;
+    @(negedge clk);
+    release dut.\u_core_reset_sync.stage1 ;
+    release dut.\u_core_reset_sync.stage2 ;
+    release dut.\u_core_reset_sync.stop_n_reg ;
+    release dut.\u_core_reset_sync.rst_n_reg ;
+  end
+
   int core_checks = 0;
   int ring_checks = 0;
   int failures = 0;
