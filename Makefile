@@ -15,7 +15,7 @@ PIXELS_PER_CYCLE ?= 8
 PLACE_TIMING_DRIVEN ?= 1
 
 # Repair margins after the clock tree, in ns
-SETUP_MARGIN := 0.05
+SETUP_MARGIN := 0.1
 HOLD_MARGIN := 0.1
 
 BUILD := build

@@ -80,12 +80,15 @@ proc retime {paths} {
         lappend through -through [get_pins $pin]
       }
     }
-    set found [find_timing_paths -path_delay max -corner $::slow_corner -from [get_pins -quiet $start] \
-                 {*}$through -to [get_pins -quiet $end]]
-    if {![llength $found]} {
-      set found [find_timing_paths -path_delay max -corner $::slow_corner -from [get_ports -quiet $start] \
-                   {*}$through -to [get_pins -quiet $end]]
+    set from [get_ports -quiet $start]
+    if {![llength $from]} {
+      set from [get_pins $start]
     }
+    set to [get_ports -quiet $end]
+    if {![llength $to]} {
+      set to [get_pins $end]
+    }
+    set found [find_timing_paths -path_delay max -corner $::slow_corner -from $from {*}$through -to $to]
     if {![llength $found]} {
       fail "path $start to $end not found again"
     }
@@ -95,16 +98,16 @@ proc retime {paths} {
 }
 
 estimate_parasitics -placement
-set placed [retime $paths]
 compare_capacitances placement [wire_capacitances] $extracted_caps
+set placed [retime $paths]
 
 foreach {layer reserve} {met1 0.5 met2 0.35 met3 0.15 met4 0.1} {
   set_global_routing_layer_adjustment $layer $reserve
 }
 global_route -allow_congestion
 estimate_parasitics -global_routing
-set routed [retime $paths]
 compare_capacitances "global route" [wire_capacitances] $extracted_caps
+set routed [retime $paths]
 
 # Report: slack per path, then the stages whose delay grew most from the global-route
 # estimate to the extraction
