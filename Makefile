@@ -37,7 +37,7 @@ TIME := /usr/bin/time -f 'elapsed %e s, peak memory %M KB'
 design_files = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)
 
 .PHONY: synth platform floorplan pdn global-place repair place cts-tree cts global-route route eco final gds \
-  handoff synth-ihp sta-ihp check-floorplan early signoff clean FORCE
+  handoff synth-ihp sta-ihp check-floorplan early signoff clean compare-parasitics FORCE
 
 synth: $(OUT)/1_synth.v
 platform: $(PLATFORM_FILES)
@@ -169,6 +169,12 @@ $(STAMPS)/eco: FORCE $(OUT)/6_2_route.odb $(ROUTE_SPEFS)
 
 $(OUT)/6_3_eco.odb: $(STAMPS)/eco
 	$(FLOW_ENV) $(TIME) $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(OUT)/6_3_eco.log
+
+# Estimated against extracted delay on the worst routed paths, a report only
+compare-parasitics: $(OUT)/6_2_route.odb $(ROUTE_SPEFS)
+	$(FLOW_ENV) COMPARE_DB=$(OUT)/6_2_route.odb COMPARE_PATHS=20 \
+	  $(foreach corner,$(CORNERS),COMPARE_SPEF_$(corner)=$(OUT)/6_2_route_$(corner).spef) \
+	  $(OPENROAD) $(SCRIPTS)/compare_parasitics.tcl 2>&1 | tee $(OUT)/6_2_route_compare.log
 
 # The ECO's result on its own extraction, held to its input's figures
 ECO_SPEFS := $(foreach corner,$(CORNERS),$(OUT)/6_3_eco_$(corner).spef)
