@@ -185,21 +185,47 @@ $(OUT)/6_final.gds: $(STAMPS)/gds
 	grep -q '^stream: .* written' $(OUT)/6_final_stream.log
 	klayout -zz -r $(SCRIPTS)/grid_picture.py -rd gds=$@ -rd out=$(OUT)/6_final_grid.png
 
-# Hand-off views for integration: abstract, timing models, netlist, parasitics, constraints
+# Hand-off views for integration, each checked as the chip will use it
 HANDOFF := $(OUT)/handoff
+HANDOFF_CHECKS := $(HANDOFF)/checks
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
-handoff: $(OUT)/6_final.gds sta-ihp
-	@mkdir -p $(HANDOFF)
-	$(FLOW_ENV) HANDOFF_CORNER=lef $(OPENROAD) $(SCRIPTS)/handoff.tcl 2>&1 | tee $(HANDOFF)/lef.log
+handoff: $(OUT)/6_final.gds $(OUT)/6_final.odb $(OUT)/6_final.v sta-ihp
+	@mkdir -p $(HANDOFF_CHECKS)
+
+# Abstract, read back into an empty database and placed
+	$(FLOW_ENV) HANDOFF_STEP=lef $(OPENROAD) $(SCRIPTS)/handoff.tcl 2>&1 | tee $(HANDOFF_CHECKS)/lef.log
+	TOP=$(TOP) HANDOFF_LEF=$(HANDOFF)/$(TOP).lef \
+	  $(OPENROAD) $(SCRIPTS)/handoff_lef_check.tcl 2>&1 | tee $(HANDOFF_CHECKS)/lef_check.log
+	grep -q '^lef_check: PASS' $(HANDOFF_CHECKS)/lef_check.log
+
+# Layout, held to the abstract's outline and supply pins
+	cp $(OUT)/6_final.gds $(HANDOFF)/$(TOP).gds
+	klayout -zz -r $(SCRIPTS)/handoff_gds.py -rd gds=$(HANDOFF)/$(TOP).gds -rd lef=$(HANDOFF)/$(TOP).lef \
+	  -rd top=$(TOP) 2>&1 | tee $(HANDOFF_CHECKS)/gds_check.log
+	grep -q '^gds_check: PASS' $(HANDOFF_CHECKS)/gds_check.log
+
+# Parasitics and timing models by corner, the model's port slack held to the flat one
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(FLOW_ENV) HANDOFF_CORNER=$$corner $(OPENROAD) $(SCRIPTS)/handoff.tcl 2>&1 | tee $(HANDOFF)/$$corner.log; \
+	  EXTRACT_CORNER=$$corner EXTRACT_DB=$(OUT)/6_final.odb EXTRACT_SPEF=$(HANDOFF)/$(TOP)_$$corner.spef \
+	    $(OPENROAD) $(SCRIPTS)/extract.tcl > $(HANDOFF_CHECKS)/extract_$$corner.log 2>&1; \
+	  test -s $(HANDOFF)/$(TOP)_$$corner.spef; \
+	  $(FLOW_ENV) HANDOFF_STEP=model HANDOFF_CORNER=$$corner \
+	    $(OPENROAD) $(SCRIPTS)/handoff.tcl 2>&1 | tee $(HANDOFF_CHECKS)/model_$$corner.log; \
 	  test -s $(HANDOFF)/$(TOP)_$$corner.lib; \
+	  for view in flat model; do \
+	    $(FLOW_ENV) HANDOFF_VIEW=$$view HANDOFF_CORNER=$$corner \
+	      $(OPENROAD) $(SCRIPTS)/handoff_ports.tcl 2>&1 | tee $(HANDOFF_CHECKS)/ports_$${view}_$$corner.log; \
+	  done; \
+	  grep -q '^ports: PASS' $(HANDOFF_CHECKS)/ports_model_$$corner.log; \
 	done
-	cp $(OUT)/6_final.gds $(OUT)/6_final.v $(OUT)/6_final.spef $(HANDOFF)/
-	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc constraints/$(TOP)_ihp.func.sdc \
-	  constraints/$(TOP)_ihp.shift.sdc $(IHP_OUT)/1_synth.v $(IHP_OUT)/1_synth_timing.rpt $(HANDOFF)/
-	test -s $(HANDOFF)/$(TOP).lef
+
+# Netlist and constraints of both kits, IHP reference netlist and its timing
+	cp $(OUT)/6_final.v $(HANDOFF)/$(TOP).v
+	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc \
+	  constraints/$(TOP)_ihp.func.sdc constraints/$(TOP)_ihp.shift.sdc $(HANDOFF)/
+	cp $(IHP_OUT)/1_synth.v $(HANDOFF)/$(TOP)_ihp.v
+	cp $(IHP_OUT)/1_synth_timing.rpt $(HANDOFF)/$(TOP)_ihp_slow_1p08V_125C.rpt
 
 # IHP reference
 $(STAMPS)/synth_ihp: FORCE
