@@ -3,59 +3,159 @@ Curacao-DFC integration notes
 
 Curacao-DFC is delivered to the chip as a hard block on sky130hd, one per
 512-pixel lane, four to a chip on one configuration ring. It takes the pixel
-and descriptor streams on its west edge, returns results on its east edge and
-joins the ring on its north edge. The ports and the ring protocol are
-specified in the Curacao-DFC interface, and the physical plan in the
-Curacao-DFC floorplan. No layout has been made yet, so every physical figure
-here is an estimate until the outline is fixed at RTL freeze.
+and descriptor streams on its west edge, returns results on its east edge,
+joins the ring on its north edge and takes clock, resets and scan on its south
+edge. The ports and the ring protocol are specified in the Curacao-DFC
+interface, and the physical plan in the Curacao-DFC floorplan.
+
+The block is not signed off. The figures below come from run ``pass3``
+(Curacao-DFC run records, run pass3) unless a sentence names another
+database, and the closing run will replace them.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database into
+``build/curacao_dfc/handoff``, with the logs and intermediate files of their
+checks under ``handoff/checks``. Nothing there is committed. The target fails
+when any check fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - File
+     - Content
+     - Check in ``make handoff``
+   * - ``curacao_dfc.gds``
+     - routed layout with the cells' and banks' layouts merged in, streamed
+       from the final DEF
+     - outline inside the abstract's, ten banks, every met4 and met5 supply
+       pin of the abstract present as a shape of its net
+   * - ``curacao_dfc.lef``
+     - abstract: outline, signal pins, supply pins on met4 and met5,
+       obstructions on li1 to met4
+     - read into an empty database with the technology LEF, instantiated,
+       placed, and every pin held to its edge and layer
+   * - ``curacao_dfc_ss_100C_1v60.lib``, ``curacao_dfc_ff_n40C_1v95.lib``
+     - functional-mode timing models, each written in its own session from
+       the SPEF of its corner
+     - every timed port's setup and hold slack through the model, in a
+       wrapper netlist, against flat timing of the same database
+   * - ``curacao_dfc.v``
+     - final netlist with the scan chains
+     -
+   * - ``curacao_dfc_ss_100C_1v60.spef``, ``curacao_dfc_ff_n40C_1v95.spef``
+     - parasitics of the final database, with the kit's maximum and minimum
+       extraction rules
+     - read by the flat timing above
+   * - ``curacao_dfc.func.sdc``, ``curacao_dfc.shift.sdc``
+     - sky130 constraints of both modes
+     - read without a warning by the flat timing (functional mode)
+   * - ``curacao_dfc_ihp.v``, ``curacao_dfc_ihp_slow_1p08V_125C.rpt``
+     - IHP reference netlist and its post-synthesis timing report
+     - ``make sta-ihp``, which fails on negative setup slack or an
+       unconstrained point
+   * - ``curacao_dfc_ihp.func.sdc``, ``curacao_dfc_ihp.shift.sdc``
+     - IHP constraints of both modes
+     - read by ``make sta-ihp`` (functional mode)
+
+The pin check was seen to fail on a copy of the abstract in which
+``res_valid`` had been moved to the west edge (``pin res_valid is on the edge
+'west', planned east``).
 
 Outline and pins
 ----------------
 
-The outline is a rectangle twice as wide as it is tall, sized for 48%
-starting utilization with the banks and tap cells counted. The floorplan
-stage computes the core from the synthesized cell area and adds about 10 um
-on every side for the pins, so the outline changes with the RTL until RTL
-freeze and is fixed from then on. The present estimate is a die of
-3,750 x 1,888 um around a core of 3,730 x 1,866 um.
+The outline is 3,667.58 x 1,833.79 um (2.000:1), fixed at RTL freeze. The
+block must be placed unmirrored (R0), because the pin edges and the supply
+straps below assume it, and the abstract declares no symmetry.
 
-.. list-table:: Pin edges
+.. list-table::
    :header-rows: 1
-   :widths: 12 50 38
+   :widths: 10 44 10 12 24
 
    * - Edge
      - Ports
+     - Pins
+     - Layer
      - Place
    * - west
      - ``pix_*``, ``desc_*``
-     - within the central band
+     - 70
+     - met3
+     - beside the central band
    * - east
      - ``res_*``
-     - within the central band
+     - 66
+     - met3
+     - beside the central band
    * - north
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
-     - over the gap west of column 3
+     - 20
+     - met2
+     - above the gap west of bank column 3
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
-     - under the gap west of column 2
+     - 20
+     - met2
+     - below the gap west of bank column 2
 
-Signals use met1 to met4 anywhere over the block, and met5 carries the
-supply straps. The chip routes no signal across the block.
+The block routes its signals on met1 to met4 over its whole area, so the
+abstract obstructs li1 to met4 over the outline, and the chip routes no signal
+across the block. Met5 carries only the supply straps. The abstract does not
+obstruct it, so the chip may cross the block on met5 between the straps.
 
-Supplies
---------
+Supplies and power grid
+-----------------------
 
-The block has one 1.8 V domain on the nets ``vccd1`` and ``vssd1``, named as
-the SRAM macros' supply pins are. The standard cells' ``VPWR`` and ``VPB``
-pins connect to ``vccd1`` and their ``VGND`` and ``VNB`` pins to ``vssd1``.
+The block has one 1.8 V domain on the nets ``VPWR`` and ``VGND``. The banks'
+``vccd1`` and ``vssd1`` and the cells' ``VPWR``, ``VPB``, ``VGND`` and
+``VNB`` pins connect to them inside the block.
 
-The block's supply pins are its met5 horizontal straps, 1.6 um wide with each
-net every 27.2 um, running over the whole die. The chip's met5 grid shares
-them, so its straps over the block must keep that width, pitch and offset.
-The block's static IR drop limit is 3% per rail (54 mV at 1.8 V), measured
-from these straps. The chip's own drop up to the straps adds to it and must
-come out of the chip's share.
+.. list-table:: Supply shapes in the abstract and the layout
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Layer
+     - Direction
+     - Shapes
+   * - met5
+     - horizontal
+     - 34 straps per net, 1.6 um wide, x 10.12 to 3,657.46 um, each net
+       every 54.4 um, ``VPWR`` from y 23.68 um and ``VGND`` 5.0 um above it
+   * - met4
+     - vertical
+     - pairs 1.6 um wide every 51.55 um from x 25.34 um (``VGND`` 5.0 um east
+       of ``VPWR``), cut 10 um short of every bank, 201 shapes per net
+   * - via4
+     -
+     - every met5 crossing of a met4 strap and of a bank's own met4 supply
+       stripe of the same net
+
+Both layers are pins in the abstract. The chip's met5 grid meets the block in
+one of two ways. Where it keeps the block's pitch and offset (54.4 um, first
+``VPWR`` strap 23.68 um above the block's lower edge), its straps lie on the
+block's met5 pins and join them without a via. A chip grid at another offset
+must keep its met5 off the block's straps and drops via4 onto the block's met4
+pins instead.
+
+Note that the top ``VGND`` strap is off the pitch. The grid generator pulled
+it inside the core to y 1,806.30 um, where the pitch would put it at
+1,823.88 um. A chip strap on the regular pitch there lies over no block metal
+and must be left unconnected or omitted, and the chip leaves the block's strap
+at 1,806.30 um clear. The abstract check prints this strap as a note.
+
+The block takes 3% of the supply per rail (54 mV at 1.8 V) of static IR drop,
+measured from its met5 straps, with each bank taken at 6 mW (estimate).
+Sign-off's IR check passed against that limit at run pass3, at 126.0 mW on
+the sustained workload (about 70 mA per rail). Drops of the chip's grid and
+the block's add. If the chip holds the whole path from its pads to 5% of the
+supply, which is sign-off's default limit, its own grid may drop at most 2%
+(36 mV) between the pads and the block's straps while it carries the block's
+current. The bank power is the locked estimate and the banks' internal drop is
+not in their abstract, so the block's figure is an estimate.
 
 Clocks and port timing
 ----------------------
@@ -64,6 +164,15 @@ Clocks and port timing
 asynchronous and need no phase relation, because the only crossings are
 inside the block, through two-flop synchronizers. In scan shift both run at
 20 MHz in phase from the tester.
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pins. At run pass3 the ``clk`` registers were reached
+3.55 to 5.35 ns after the ``clk`` pin at ss_100C_1v60, a skew of 1.80 ns, and
+the ``ring_clk`` registers 4.41 to 4.43 ns after theirs. The chip must clock
+its registers on these paths at the block's mean arrival, or give up the
+difference from its budget. The timing models carry each clock's insertion
+delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a
+chip clock tree can balance against.
 
 .. list-table:: Port budgets (uncertainty 0.375 ns setup, 0.05 ns hold)
    :header-rows: 1
@@ -102,19 +211,32 @@ inside the block, through two-flop synchronizers. In scan shift both run at
 
 The budget of a stream applies to both directions, so ``pix_ready`` also has
 7.1 ns inside the block, and ``res_ready`` arrives 6.8 ns into the cycle.
-The ring passes each byte through one register, so ``ring_out_*`` comes
-straight from flops and ``ring_in_*`` reaches flops through a little logic.
-Between two blocks the ring path is therefore short, a flop, the chip's wire
-and a flop. The block's minimum port delays are 0 ns, so the chip
-must time this path for hold against the ``ring_clk`` skew between
+The minimum port delays are 0 ns. The registers at the ports were up to
+0.925 ns from the mean at run pass3 against sign-off's 0.5 ns (the result
+output registers, late), so those ports have that much less than their
+budget until it is closed. The ring passes each byte through one register, so
+between two blocks the ring path is a flop, the chip's wire and a flop, and
+the chip must time it for hold against the ``ring_clk`` skew between
 neighbouring blocks.
+
+The timing models are of the functional mode. The model writer sets the
+SDC's derates aside, so a model holds the block's nominal delays. A chip's
+derates then scale its clock-to-output arcs but not its setup and hold
+checks, and the chip must keep the difference as margin on the input ports.
+The hand-off check gives that difference per port group (the derated rows of
+``handoff/checks/ports_model_*.log``). Shift-mode timing at the chip needs
+the netlist and the SPEF, not the models.
 
 Resets
 ------
 
-Both resets are active low, may be asserted asynchronously, and are released
-inside the block two cycles of their own clock after the port rises. With
-``test_mode`` high the synchronizers are bypassed.
+Both resets are active low and may be asserted asynchronously. The ring
+reset takes effect at once and is released two ``ring_clk`` cycles after
+``ring_rst_n`` rises. The core reset is synchronized at both edges, so
+``clk`` must run for it to act. Counting the first ``clk`` edge that samples
+``rst_n`` low as edge 1, the banks are deselected at edge 3 and the core
+reset asserts at edge 4. It is released at the third edge, counting the first
+edge that samples ``rst_n`` high as the first. With ``test_mode`` high both synchronizers are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -133,19 +255,23 @@ inside the block two cycles of their own clock after the port rises. With
      - Clears the ring pipeline and any request in flight, and drives
        ``ring_out_valid`` low. The core keeps running.
 
-After a ring reset a block takes the first valid byte as a header. We
-therefore drive ``ring_rst_n`` of all four blocks from one source and release
-it while the controller sends idle bytes, so that every block frames the
-first packet alike.
+At power-up we hold both resets low while both clocks run for at least four
+cycles of each. The two may then be released in either order. The ring
+reset of all four blocks comes from one source and is released while the
+controller sends idle cycles, because a block decodes nothing until it has
+seen ``ring_in_valid`` low for one cycle, and so every block frames the first
+packet alike. Configuration starts once both are released, and the block is
+enabled last.
 
 Configuration ring
 ------------------
 
 The controller's output feeds block 0, each block's ``ring_out_*`` feeds the
 next block's ``ring_in_*``, and block 3 returns to the controller. Each block
-delays every byte by one ``ring_clk`` cycle, and the blocks are identical,
-with no strap. A block takes a packet whose hop count reaches it as 0 and
-forwards every header with the hop count less one.
+delays every byte by one ``ring_clk`` cycle, so with no registers of the
+chip's own a packet returns four cycles after it was sent. The blocks are
+identical and need no strap. A block takes a packet whose hop count reaches
+it as 0 and forwards every header with the hop count less one (modulo 16).
 
 .. list-table:: Hop counts on a ring of four
    :header-rows: 1
@@ -167,60 +293,33 @@ forwards every header with the hop count less one.
      - 3
      - 15
 
-A packet is 20 bytes, and an access completes within its own packet. For
-example, loading one block's 1,024 tree words takes 1,024 write packets,
-20,480 ``ring_clk`` cycles or about 0.82 ms. Tree words and the locked
-registers are accessed only while the block is disabled and idle.
+A returned status of ``0xFF`` means that no block took the packet. A packet
+is 20 bytes followed by at least one idle cycle, and an access completes
+within its own packet. For example, loading one block's 1,024 tree words
+takes 1,024 write packets, at least 21,504 ``ring_clk`` cycles or 0.86 ms.
+Tree words and the locked registers are accessed only while the block is
+disabled and idle.
 
 Scan
 ----
 
-Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, of
-equal length within one flop and stitched after placement. ``scan_en`` high
-shifts the chains and opens every clock gate. ``test_mode`` high bypasses the
-reset synchronizers, so the reset ports drive the flops directly. Chain 7
-starts with the ``ring_clk`` flops, followed by a lockup latch. Shift runs at
+Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
+stitched after placement. At run pass3 six chains held 584 flops and two held
+583, and chain 7 starts with the ``ring_clk`` flops followed by one lockup
+latch. ``scan_en`` high shifts the chains and opens every clock gate.
+``test_mode`` high bypasses the reset synchronizers, so the reset ports drive
+the flops directly, and must be held high for the whole test. Shift runs at
 20 MHz with both clocks in phase. In functional mode the chip holds
-``scan_en`` and ``test_mode`` low. In the RTL and the synthesized netlist
-``scan_out`` is tied low, and only the final netlist carries the chains.
+``scan_en`` and ``test_mode`` low. Only the final netlist carries the chains,
+and ``scan_out`` is tied low in the RTL and the synthesized netlist.
 
-Hand-off views
---------------
+Power
+-----
 
-The Makefile builds the hand-off views from the final routed database. None
-of them has been built yet.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 62 24
-
-   * - View
-     - Content
-     - State
-   * - GDS
-     - routed layout of ``curacao_dfc`` on sky130hd
-     - not yet built
-   * - LEF
-     - abstract with the pins, the met5 supply straps as pins and the
-       obstructions of met1 to met4
-     - not yet built
-   * - Liberty
-     - timing model of the routed block at ``ss_100C_1v60``,
-       ``tt_025C_1v80`` and ``ff_n40C_1v95``
-     - not yet built
-   * - netlist
-     - final Verilog netlist with the scan chains
-     - not yet built
-   * - SPEF
-     - parasitics extracted from the final layout
-     - not yet built
-   * - SDC
-     - constraints for the ``func`` and ``shift`` modes, for each kit
-     - not yet built
-
-Note that the SRAM banks have only a typical Liberty model in the PDK, and
-sign-off times them with it at every corner. Every timing figure in the
-block's Liberty that passes through a bank inherits that estimate.
+Sign-off's power check gave 126.0 mW at run pass3, with the
+activity of the sustained workload (one blob every 48 cycles at full line
+rate) and each bank at 6 mW. The bank share, 60 mW, is the locked estimate,
+so the total is an estimate too. Four blocks take about 0.50 W.
 
 IHP reference
 -------------
@@ -229,7 +328,16 @@ The IHP SG13G2 build, ``curacao_dfc_ihp``, is synthesized only. It uses the
 same RTL apart from the kit wrappers, with ``RM_IHPSG13_2P_512x32_c2_bm_bist``
 for the eight line-buffer banks (port A writes, port B reads),
 ``RM_IHPSG13_1P_512x32_c2_bm_bist`` for the two tree banks and
-``sg13g2_slgcp_1`` for the clock gates. It must meet 80 MHz at
-``slow_1p08V_125C`` in post-synthesis timing with the same port budgets.
-The reference netlist and its timing report are handed over with the sky130
-views, and neither has been built yet.
+``sg13g2_slgcp_1`` for the clock gates. It meets 80 MHz at
+``slow_1p08V_125C`` in post-synthesis timing with the same port budgets
+(worst setup slack +4.523 ns from ``make sta-ihp`` on the netlist of commit
+``0a33a85``).
+
+Estimates
+---------
+
+The sky130 banks have only a typical Liberty view, which sign-off and the
+flow use at every corner with a 10% derate. Every figure that involves a bank
+read or write (the block's internal setup and hold, and so the claim that the
+models' ports sit in front of a closed block) and the bank power rest on it
+and are estimates. The models' port arcs themselves pass through no bank.
