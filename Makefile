@@ -210,13 +210,13 @@ handoff: $(OUT)/6_final.gds $(OUT)/6_final.odb $(OUT)/6_final.v sta-ihp
 	  EXTRACT_CORNER=$$corner EXTRACT_DB=$(OUT)/6_final.odb EXTRACT_SPEF=$(HANDOFF)/$(TOP)_$$corner.spef \
 	    $(OPENROAD) $(SCRIPTS)/extract.tcl > $(HANDOFF_CHECKS)/extract_$$corner.log 2>&1; \
 	  test -s $(HANDOFF)/$(TOP)_$$corner.spef; \
+	  $(FLOW_ENV) HANDOFF_VIEW=flat HANDOFF_CORNER=$$corner \
+	    $(OPENROAD) $(SCRIPTS)/handoff_ports.tcl 2>&1 | tee $(HANDOFF_CHECKS)/ports_flat_$$corner.log; \
 	  $(FLOW_ENV) HANDOFF_STEP=model HANDOFF_CORNER=$$corner \
 	    $(OPENROAD) $(SCRIPTS)/handoff.tcl 2>&1 | tee $(HANDOFF_CHECKS)/model_$$corner.log; \
 	  test -s $(HANDOFF)/$(TOP)_$$corner.lib; \
-	  for view in flat model; do \
-	    $(FLOW_ENV) HANDOFF_VIEW=$$view HANDOFF_CORNER=$$corner \
-	      $(OPENROAD) $(SCRIPTS)/handoff_ports.tcl 2>&1 | tee $(HANDOFF_CHECKS)/ports_$${view}_$$corner.log; \
-	  done; \
+	  $(FLOW_ENV) HANDOFF_VIEW=model HANDOFF_CORNER=$$corner \
+	    $(OPENROAD) $(SCRIPTS)/handoff_ports.tcl 2>&1 | tee $(HANDOFF_CHECKS)/ports_model_$$corner.log; \
 	  grep -q '^ports: PASS' $(HANDOFF_CHECKS)/ports_model_$$corner.log; \
 	done
 

@@ -1,5 +1,4 @@
-# Hand-off views of the final database: abstract LEF (HANDOFF_STEP lef) or the timing
-# model of one corner (HANDOFF_STEP model, HANDOFF_CORNER)
+# Hand-off views of the final database: the abstract, or the timing model of one corner
 
 set top $::env(TOP)
 set out_dir $::env(OUT_DIR)
@@ -158,6 +157,15 @@ set log [utl::teeStringEnd]
 if {[regexp -nocase -line {^.*warning.*$} $log line]} {
   fail "SDC reading warned: $line"
 }
+
+# Each input, the clocks included, takes the transition that the SDC's driver gives it in
+# the flat timing, without the driver's delay. With ideal edges the clock pins' slew into
+# the first clock buffers would be missing from every arc, 28 ps on the outputs in a trial.
+set slews $check_dir/input_slews_$corner.tcl
+if {![file exists $slews]} {
+  fail "no input transitions in $slews"
+}
+source $slews
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${top}_$corner -cell_name $top $handoff_dir/${top}_$corner.lib
 puts "model: $handoff_dir/${top}_$corner.lib written"

@@ -54,8 +54,8 @@ for layer, (number, datatype) in SUPPLY_LAYERS.items():
     shapes = {"VPWR": set(), "VGND": set()}
     for shape in cell.shapes(index).each():
         net = shape.property(1)
-        if net in shapes and shape.is_box():
-            shapes[net].add(shape.box)
+        if net in shapes and not shape.is_text():
+            shapes[net].add(shape.bbox())
     for net, boxes in shapes.items():
         expected = pins.get((net, layer), set())
         missing = expected - boxes
@@ -67,8 +67,10 @@ for layer, (number, datatype) in SUPPLY_LAYERS.items():
         print(f"gds_check: {net} {layer}: {len(boxes)} shapes in the layout, "
               f"{len(expected)} in the abstract, {len(expected & boxes)} alike")
 
+# A failure is printed before the exit, because klayout reports no exit message
 if failures:
     for failure in failures:
         print(f"gds_check: {failure}")
-    sys.exit(f"gds_check: FAIL, {len(failures)} findings")
+    print(f"gds_check: FAIL, {len(failures)} findings")
+    sys.exit(1)
 print("gds_check: PASS")

@@ -1,5 +1,4 @@
-# Port slack of one corner (HANDOFF_CORNER), flat on the final database or through the
-# timing model in a wrapper (HANDOFF_VIEW flat or model); the model's is held to the flat
+# Port slack at one corner, flat on the final database or through the timing model
 
 set top $::env(TOP)
 set out_dir $::env(OUT_DIR)
@@ -70,6 +69,18 @@ if {$view eq "flat"} {
       fail "$clock has no propagated arrival at its registers"
     }
     puts $channel [list set arrival($clock) $arrival($clock)]
+  }
+  close $channel
+
+  # Input transitions that the SDC's drivers give, for the model writer
+  set channel [open $check_dir/input_slews_$corner.tcl w]
+  foreach port [all_inputs] {
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        puts $channel [format "set_input_transition -%s -%s %.4f \[get_ports {%s}\]" $edge $side \
+                         [get_property $port slew_${side}_$edge] [get_full_name $port]]
+      }
+    }
   }
   close $channel
 } else {
