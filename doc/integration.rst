@@ -60,9 +60,14 @@ when any check fails.
      - IHP constraints of both modes
      - read by ``make sta-ihp`` (functional mode)
 
-The pin check was seen to fail on a copy of the abstract in which
-``res_valid`` had been moved to the west edge (``pin res_valid is on the edge
-'west', planned east``).
+Each check was seen to fail once on a bad input. The pin check failed on a
+copy of the abstract with ``res_valid`` moved to the west edge (``pin
+res_valid is on the edge 'west', planned east``). The layout check failed on
+an abstract whose top ``VGND`` strap had been put back on the regular pitch
+(``1 VGND pin shapes on met5 are not in the layout``). The model check failed
+on a model whose ``res_ready`` setup margins had been raised by 50 ps
+(``res_ready setup slack 3.698 ns in the model, 3.749 ns flat``). These runs
+used a placed database with its clock tree, before routing.
 
 Outline and pins
 ----------------
@@ -219,13 +224,25 @@ between two blocks the ring path is a flop, the chip's wire and a flop, and
 the chip must time it for hold against the ``ring_clk`` skew between
 neighbouring blocks.
 
-The timing models are of the functional mode. The model writer sets the
-SDC's derates aside, so a model holds the block's nominal delays. A chip's
-derates then scale its clock-to-output arcs but not its setup and hold
-checks, and the chip must keep the difference as margin on the input ports.
-The hand-off check gives that difference per port group (the derated rows of
-``handoff/checks/ports_model_*.log``). Shift-mode timing at the chip needs
-the netlist and the SPEF, not the models.
+The timing models are of the functional mode, one for each corner, each
+written in its own session from that corner's SPEF. The SDC's port drivers
+are taken out while a model is written, and the transitions that they give at
+the ports are set in their place. A driver's delay would otherwise be counted
+into every input arc and again by the chip's own driver, and without the
+transitions the clock pins' slew into the block's first clock buffers would be
+missing from every arc. Shift-mode timing at the chip needs the netlist and
+the SPEF, not the models.
+
+The model writer sets the SDC's derates aside, so a model holds the block's
+nominal delays. A chip's derates scale the model's clock-to-output arcs as
+they scale the block's own paths, but they never scale its setup and hold
+checks. At the inputs the model is therefore optimistic by the block's own
+on-chip variation, and the chip must keep that much margin on those ports.
+``make handoff`` times every timed port flat on the final database and
+through the model in a wrapper netlist, both on the functional SDC with the
+port delays moved from the mean register arrival to the clock pins. It fails
+when a nominal slack of the model differs from the flat one by more than
+20 ps, and it prints the differences with the SDC's derates as well.
 
 Resets
 ------
