@@ -241,8 +241,9 @@ on-chip variation, and the chip must keep that much margin on those ports.
 ``make handoff`` times every timed port flat on the final database and
 through the model in a wrapper netlist, both on the functional SDC with the
 port delays moved from the mean register arrival to the clock pins. It fails
-when a nominal slack of the model differs from the flat one by more than
-20 ps, and it prints the differences with the SDC's derates as well.
+when the model's slack differs from the flat one by more than 20 ps, nominal
+on any port or with the SDC's derates on an output, and it prints the derated
+differences of the inputs.
 
 Resets
 ------

@@ -136,8 +136,9 @@ proc port_slack {port delay} {
 
 # The model writer sets derates aside, so the model holds nominal delays, and a chip's
 # derates scale its output arcs but never its setup and hold checks. Every port is
-# therefore timed with the SDC's derates and again with none. The nominal figures must
-# agree, and the derated ones show what the model leaves out.
+# therefore timed with the SDC's derates and again with none. The nominal figures and
+# the derated ones of the outputs must agree, and the derated ones of the inputs show
+# the on-chip variation that the model leaves out.
 proc port_table {} {
   set table {}
   foreach {group patterns} $::groups {
@@ -196,7 +197,8 @@ dict for {name values} $model {
   }
   foreach check {setup hold "derated setup" "derated hold"} model_slack $values flat_slack [dict get $flat $name] {
     set difference [expr {$model_slack - $flat_slack}]
-    if {![string match derated* $check] && abs($difference) > $tolerance} {
+    set judged [expr {![string match derated* $check] || [get_property [get_ports $name] direction] eq "output"}]
+    if {$judged && abs($difference) > $tolerance} {
       puts [format "ports: %s %s slack %.3f ns in the model, %.3f ns flat" $name $check $model_slack $flat_slack]
       incr misses
     }
@@ -220,7 +222,7 @@ foreach check {setup hold "derated setup" "derated hold"} {
   }
 }
 if {$misses} {
-  puts "ports: FAIL, $misses nominal port slacks differ by more than [expr {round($tolerance * 1000)}] ps at $corner"
+  puts "ports: FAIL, $misses port slacks differ by more than [expr {round($tolerance * 1000)}] ps at $corner"
   exit 1
 }
-puts "ports: PASS, every nominal port slack of the model lies within [expr {round($tolerance * 1000)}] ps of the flat one at $corner"
+puts "ports: PASS, the model's port slack lies within [expr {round($tolerance * 1000)}] ps of the flat one at $corner, nominal on every port and derated on the outputs"
