@@ -69,6 +69,80 @@ on a model whose ``res_ready`` setup margins had been raised by 50 ps
 (``res_ready setup slack 3.698 ns in the model, 3.749 ns flat``). These runs
 used a placed database with its clock tree, before routing.
 
+Hand-off checks on the routed database
+--------------------------------------
+
+The checks were run on the routed database (stage ``6_2_route``, before the
+ECO and final stages, so without filler cells) of the build at commit
+``46d249f``, with the netlist and the DEF for the stream written from it.
+``make handoff`` stopped at the model check of ss_100C_1v60. The fast
+corner and the copies that follow were then run by hand with the Makefile's
+commands, and the fast corner passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Result
+   * - abstract
+     - PASS. 70 pins west, 66 east, 20 north, 20 south, each on its edge and
+       layer. 34 met5 straps and 201 met4 shapes per supply net. Note for the
+       ``VGND`` strap at y 1,806.30 um.
+   * - layout
+     - PASS. The GDS spans the outline, holds the ten banks, and every met4
+       and met5 supply pin of the abstract is a shape of its net.
+   * - model, ss_100C_1v60
+     - FAIL. ``desc_data[1]`` differs by 20.5 ps in setup (5.027 ns in the
+       model, 5.047 ns flat) and in hold (1.198 against 1.177 ns).
+       ``desc_valid`` follows at 17.5 ps, and every other port agrees within
+       8 ps nominal. Every output agrees within 7 ps derated.
+   * - model, ff_n40C_1v95
+     - PASS. Within 10 ps nominal on every port and within 5 ps derated on
+       the outputs.
+
+``desc_data[1]`` has a long port wire, 65 fF before its first repeater.
+The flat timing drives that wire through the SDC's ``buf_4`` and its
+resistance, while the model was characterized with an ideal ramp at the pin
+and sees the driver into a lumped pin load. The miss stays listed until the
+model or its check treats the port wire differently.
+
+The mean register arrival was 4.233 ns for ``clk`` and 4.148 ns for
+``ring_clk`` at ss_100C_1v60, and 1.600 and 1.544 ns at ff_n40C_1v95. The
+slow model's ``clk`` tree path arcs are 3.23 to 3.43 ns (minimum) and 4.44
+to 4.64 ns (maximum). With the SDC's derates the model is optimistic at the
+inputs by the margins below, which the chip must keep on those ports.
+
+.. list-table:: Derated input slack, model less flat, worst per group
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports
+     - Setup, ss
+     - Hold, ss
+     - Setup, ff
+     - Hold, ff
+   * - ``pix_*`` inputs
+     - 0.411 ns
+     - 0.310 ns
+     - 0.143 ns
+     - 0.116 ns
+   * - ``desc_*`` inputs
+     - 0.322 ns
+     - 0.322 ns
+     - 0.117 ns
+     - 0.117 ns
+   * - ``res_ready``
+     - 0.222 ns
+     - 0.258 ns
+     - 0.081 ns
+     - 0.097 ns
+   * - ``ring_in_*``
+     - 0.412 ns
+     - 0.270 ns
+     - 0.143 ns
+     - 0.099 ns
+
 Outline and pins
 ----------------
 
