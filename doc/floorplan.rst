@@ -405,7 +405,7 @@ supply pins are.
    * - met5
      - horizontal
      - whole die, banks included
-     - 1.6 um wide, each net every 27.2 um
+     - 1.6 um wide, a VPWR and VGND pair every 54.4 um
    * - met4
      - vertical
      - band, gaps and channels, ending 10 um short of every bank edge
@@ -420,10 +420,11 @@ supply pins are.
      - every met5 crossing of a bank's met4 supply stripe of the same net
      - 
 
-The met5 pitch of 27.2 um is ten cell rows. It must stay below 38.4 um (the
-40 um channel less one strap width) so that every channel is crossed by at
-least one strap of each net. Over a bank it gives about 15 crossings of each
-net per stripe, 30 via4 cuts per net per bank. The met4 straps carry little
+The met5 pitch of 54.4 um is twenty cell rows and a multiple of the met5
+track, so the chip's grid can share it. A 40 um channel may lie between two
+pairs, and its rows are then fed from the met4 straps, which reach met5
+outside it. Over a bank the pitch gives about 7 crossings of each net per
+stripe, 14 via4 cuts per net per bank. The met4 straps carry little
 current and take about 5% of the met4 tracks at a 100 um pitch. They stop
 clear of bank edges because the banks' north and south pins are met4, and
 the rows in that strip are fed along their rails from the gap pairs.
