@@ -136,7 +136,9 @@ puts "eco: $upsized clock drivers upsized for the clock pins' slew"
 # The router's guides are loaded first, so that only the nets that the repairs change
 # are routed again and every other wire stays as routed.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+# New buffers' nets are estimated, and in run pass4 the routed ones came out heavier:
+# 41 drivers over their capacitance limit after margins of 10%. The margins are 20%.
+repair_design -slew_margin 20 -cap_margin 20
 # Buffer removal is off, so the buffer behind each input port stays.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
