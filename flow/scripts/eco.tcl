@@ -24,6 +24,11 @@ set figures [open $out_dir/6_3_eco_before.txt w]
 puts $figures $before
 close $figures
 
+# The router's guides are loaded ahead of every edit, so that the nets that the edits
+# make or change are routed and every other wire stays as routed. In run pass4 the port
+# registers' clock buffers went in before this, and their nets were left unrouted.
+global_route -start_incremental
+
 # Cells as routed
 set routed {}
 foreach inst [$block getInsts] {
@@ -32,9 +37,9 @@ foreach inst [$block getInsts] {
 
 # Port registers' clocks
 # Port budgets count from the mean clock arrival, and sign-off holds the registers at
-# the ports to within 0.5 ns of it. The descriptor input registers sit on leaves near
-# the root, up to 1.6 ns early, so each early group on a leaf gets a delay cell of its
-# own, a longer one while it is more than 0.6 ns short, measured again after each round.
+# the ports to within 0.5 ns of it. Each group of early port registers on a leaf gets a
+# clkbuf_4 of its own, measured again after each round. Delay cells there broke the
+# clock pin slew limit in run pass4.
 proc port_registers {} {
   set found {}
   foreach port [get_ports {pix_valid pix_data* pix_sof pix_eol desc_valid desc_data* res_ready}] {
@@ -88,7 +93,7 @@ for {set round 0} {$round < 8} {incr round} {
     break
   }
   dict for {net pins} $groups {
-    set cell [expr {[dict get $largest $net] > 0.6 ? "sky130_fd_sc_hd__clkdlybuf4s25_2" : "sky130_fd_sc_hd__clkbuf_2"}]
+    set cell sky130_fd_sc_hd__clkbuf_4
     set name port_clock_delay_$delayed
     insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name $name -net_name ${name}_net
     incr delayed
@@ -133,9 +138,6 @@ for {set round 0} {$round < 2} {incr round} {
 puts "eco: $upsized clock drivers upsized for the clock pins' slew"
 
 # Repairs
-# The router's guides are loaded first, so that only the nets that the repairs change
-# are routed again and every other wire stays as routed.
-global_route -start_incremental
 # New buffers' nets are estimated, and in run pass4 the routed ones came out heavier:
 # 41 drivers over their capacitance limit after margins of 10%. The margins are 20%.
 repair_design -slew_margin 20 -cap_margin 20
