@@ -102,18 +102,25 @@ The test command, which CI runs on a clean clone, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-beside the flow through placement (`make place`), then the floorplan check,
-the IHP timing script and `signoff run --early` on both levels, and ends with a
-line `ci: N passed, N failed`. It takes about half an hour on 15 cores.
+beside the flow through placement, then the floorplan check, the IHP timing
+script and `signoff run --early` on both levels, and ends with a line
+`ci: N passed, N failed`. CI places without timing-driven net weights
+(`PLACE_TIMING_DRIVEN=0`), which only the full flow needs: global placement
+then takes one minute instead of ten. On a clean clone of commit `3a89028`
+with `THREADS=4`, on a machine that was also running two place-and-route
+jobs, `.ci/run` passed 6 of 6 steps in 13 minutes 21 seconds.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis,
 floorplan, power grid, placement with scan, clock trees, global and detailed
-routing, the ECO on extracted parasitics, filler and streaming), runs the
-sign-off command on both levels and then the own checks (`make check-own`:
-scan shift through every chain, four-state reset simulation, utilization,
-clock tree, targets). It takes about three hours at 8 threads. `make handoff`
-writes the integration views: GDS, abstract LEF, timing models at both
-corners, netlist, SPEF, constraints, and the IHP netlist with its timing.
+routing, the ECO on extracted parasitics and its check, filler and
+streaming), runs the sign-off command on both levels and then the own checks
+(`make check-own`: scan shift through every chain, four-state reset
+simulation, outline, clock tree, targets). It takes about two and a half hours
+at 8 threads. `make handoff` writes the integration views under
+`build/curacao_dfc/handoff/` and checks each one (see the integration notes).
+`make ring-chain` runs four blocks on one ring at RTL. `make
+compare-parasitics` times the worst routed paths on the extraction and on
+both estimates.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`,
 `global-route`, `route`, `eco`, `final`, `gds`, `synth-ihp`, `sta-ihp`,
