@@ -37,7 +37,9 @@ foreach inst [$block getInsts] {
 
 # Port registers' clocks
 # Port budgets count from the mean clock arrival, and sign-off holds the registers at
-# the ports to within 0.5 ns of it. Each group of early port registers on a leaf gets a
+# the ports to within 0.5 ns of it. Clock gates whose enable comes from a port are left
+# out: a gate sits above its flops, and delaying it made the result registers late in
+# run pass4. Each group of early port registers on a leaf gets a
 # clkbuf_4 of its own, measured again after each round. Delay cells there broke the
 # clock pin slew limit in run pass4.
 proc port_registers {} {
@@ -45,7 +47,8 @@ proc port_registers {} {
   foreach port [get_ports {pix_valid pix_data* pix_sof pix_eol desc_valid desc_data* res_ready}] {
     foreach path [find_timing_paths -from $port -group_path_count 5000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
       set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-      if {$cell ne "" && [get_pins -quiet [get_full_name $cell]/CLK] ne ""} {
+      if {$cell ne "" && [get_pins -quiet [get_full_name $cell]/CLK] ne ""
+          && ![string match *dlclkp* [get_property $cell ref_name]]} {
         dict set found [get_full_name $cell] 1
       }
     }
