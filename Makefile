@@ -191,10 +191,17 @@ $(OUT)/6_3_eco_check.rpt: $(STAMPS)/eco_check
 
 # Final database, netlist, parasitics and GDS
 $(STAMPS)/final: FORCE $(OUT)/6_3_eco.odb $(OUT)/6_3_eco_check.rpt
-	$(call stamp,$(STAGE_SCRIPTS) $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl $(OUT)/6_3_eco.odb,$(STAGE_SETTINGS))
+	$(call stamp,$(STAGE_SCRIPTS) $(SCRIPTS)/final.tcl $(SCRIPTS)/extract.tcl $(OUT)/6_2_route.odb $(OUT)/6_3_eco.odb $(OUT)/6_3_eco_check.rpt,$(STAGE_SETTINGS))
 
 $(OUT)/6_final.odb $(OUT)/6_final.def $(OUT)/6_final.v &: $(STAMPS)/final
-	$(FLOW_ENV) FLOW_HOME=$(FLOW_HOME) $(TIME) $(OPENROAD) $(SCRIPTS)/final.tcl 2>&1 | tee $(OUT)/6_final.log
+	verdict=$$(grep -E '^eco check: (kept|rejected)' $(OUT)/6_3_eco_check.rpt); \
+	case "$$verdict" in \
+	  "eco check: kept"*) input=$(OUT)/6_3_eco.odb ;; \
+	  "eco check: rejected"*) input=$(OUT)/6_2_route.odb ;; \
+	  *) echo "FLOW FAIL: no verdict in $(OUT)/6_3_eco_check.rpt"; exit 1 ;; \
+	esac; \
+	echo "final: from $$input"; \
+	$(FLOW_ENV) FLOW_HOME=$(FLOW_HOME) FINAL_INPUT_DB=$$input $(TIME) $(OPENROAD) $(SCRIPTS)/final.tcl 2>&1 | tee $(OUT)/6_final.log
 
 KIT_REF := $(PDK_ROOT)/sky130A/libs.ref
 STREAM_LEFS := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \

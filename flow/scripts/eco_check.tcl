@@ -1,6 +1,7 @@
 # The ECO's result against its input, both on their own extraction
 # A slack counts as worse only where it misses: a result that meets the limit passes
-# even if it gives up slack that the input had.
+# even if it gives up slack that the input had. A result that is worse in any figure is
+# rejected, and the final stage then takes the routed database as it came from routing.
 
 set stage_db $::env(OUT_DIR)/6_3_eco.odb
 source [file dirname [info script]]/common.tcl
@@ -34,8 +35,9 @@ dict for {name value} $before {
     lappend misses "$name rose from $value to $result pins"
   }
 }
-utl::teeFileEnd
 if {[llength $misses]} {
-  fail "the ECO made the block worse: [join $misses {, }]"
+  puts "eco check: rejected, the ECO made the block worse: [join $misses {, }]"
+} else {
+  puts "eco check: kept, no figure worse than before the ECO"
 }
-puts "eco check: no figure worse than before the ECO"
+utl::teeFileEnd

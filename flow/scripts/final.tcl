@@ -1,6 +1,7 @@
 # Final database: filler, checks, netlist, DEF for streaming, extracted parasitics and reports
 
-set stage_db $::env(OUT_DIR)/6_3_eco.odb
+# The ECO's result, or the routed database where the ECO's check rejected it
+set stage_db $::env(FINAL_INPUT_DB)
 source [file dirname [info script]]/common.tcl
 
 # Filler
