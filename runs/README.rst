@@ -111,6 +111,27 @@ not reached.
      - 0
      - 409,670 cells
      - run pass3
+   * - pass4
+     - 46d249f
+     - ECO, whose check failed; final and sign-off's timing checks run by
+       hand as a preview
+     - -1.035 before the ECO, -0.583 after (sign-off)
+     - \-
+     - met (sign-off)
+     - 0
+     - \-
+     - \-
+     - estimates against extraction
+   * - pass5
+     - 270b074
+     - clean ``make signoff``
+     - SIGNOFF_SETUP
+     - SIGNOFF_TNS
+     - SIGNOFF_HOLD
+     - 0
+     - 0
+     - AREA
+     - run pass5
 
 Run ``function`` is sign-off's own check of the RTL at ``95c3495``
 (``signoff run signoff/curacao_dfc.toml --only lock,design,bench,mutants,coverage``):
