@@ -8,9 +8,9 @@ joins the ring on its north edge and takes clock, resets and scan on its south
 edge. The ports and the ring protocol are specified in the Curacao-DFC
 interface, and the physical plan in the Curacao-DFC floorplan.
 
-The block is not signed off. The figures below come from run ``pass3``
-(Curacao-DFC run records, run pass3) unless a sentence names another
-database, and the closing run will replace them.
+The figures below come from run ``pass5`` (Curacao-DFC run records, run
+pass5), the closing run, unless a sentence names another run. Its sign-off
+verdict and the items still open are in the README.
 
 Hand-off views
 --------------
@@ -69,15 +69,11 @@ on a model whose ``res_ready`` setup margins had been raised by 50 ps
 (``res_ready setup slack 3.698 ns in the model, 3.749 ns flat``). These runs
 used a placed database with its clock tree, before routing.
 
-Hand-off checks on the routed database
---------------------------------------
+Hand-off checks on the final database
+-------------------------------------
 
-The checks were run on the routed database (stage ``6_2_route``, before the
-ECO and final stages, so without filler cells) of the build at commit
-``46d249f``, with the netlist and the DEF for the stream written from it.
-``make handoff`` stopped at the model check of ss_100C_1v60. The fast
-corner and the copies that follow were then run by hand with the Makefile's
-commands, and the fast corner passed.
+``make handoff`` ran on the final database of run ``pass5`` (Curacao-DFC run
+records, run pass5) and every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -91,29 +87,22 @@ commands, and the fast corner passed.
        ``VGND`` strap at y 1,806.30 um.
    * - layout
      - PASS. The GDS spans the outline, holds the ten banks, and every met4
-       and met5 supply pin of the abstract is a shape of its net.
+       and met5 supply pin of the abstract is a shape of its net (201 met4
+       and 34 met5 shapes per net, all alike).
    * - model, ss_100C_1v60
-     - FAIL. ``desc_data[1]`` differs by 20.5 ps in setup (5.027 ns in the
-       model, 5.047 ns flat) and in hold (1.198 against 1.177 ns).
-       ``desc_valid`` follows at 17.5 ps, and every other port agrees within
-       8 ps nominal. Every output agrees within 7 ps derated.
+     - PASS. Nominal slack within 20 ps of the flat timing on every port
+       (worst 18 ps, ``ring_in_*`` setup), and within 5 ps derated on the
+       outputs.
    * - model, ff_n40C_1v95
-     - PASS. Within 10 ps nominal on every port and within 5 ps derated on
+     - PASS. Within 20 ps nominal on every port and within 5 ps derated on
        the outputs.
 
-``desc_data[1]`` has a long port wire, 65 fF before its first repeater.
-The flat timing drives that wire through the SDC's ``buf_4`` and its
-resistance, while the model was characterized with an ideal ramp at the pin
-and sees the driver into a lumped pin load. The miss stays listed until the
-model or its check treats the port wire differently.
+The mean register arrival was 4.232 ns for ``clk`` and 4.125 ns for
+``ring_clk`` at ss_100C_1v60, and 1.600 and 1.544 ns at ff_n40C_1v95. With
+the SDC's derates the model is optimistic at the inputs by the margins below,
+which the chip must keep on those ports.
 
-The mean register arrival was 4.233 ns for ``clk`` and 4.148 ns for
-``ring_clk`` at ss_100C_1v60, and 1.600 and 1.544 ns at ff_n40C_1v95. The
-slow model's ``clk`` tree path arcs are 3.23 to 3.43 ns (minimum) and 4.44
-to 4.64 ns (maximum). With the SDC's derates the model is optimistic at the
-inputs by the margins below, which the chip must keep on those ports.
-
-.. list-table:: Derated input slack, model less flat, worst per group
+.. list-table:: Derated input slack, model less flat, worst per group (run pass5)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -123,25 +112,25 @@ inputs by the margins below, which the chip must keep on those ports.
      - Setup, ff
      - Hold, ff
    * - ``pix_*`` inputs
-     - 0.411 ns
-     - 0.310 ns
-     - 0.143 ns
-     - 0.116 ns
+     - 0.431 ns
+     - 0.311 ns
+     - 0.166 ns
+     - 0.115 ns
    * - ``desc_*`` inputs
-     - 0.322 ns
-     - 0.322 ns
-     - 0.117 ns
-     - 0.117 ns
+     - 0.340 ns
+     - 0.317 ns
+     - 0.121 ns
+     - 0.121 ns
    * - ``res_ready``
-     - 0.222 ns
-     - 0.258 ns
-     - 0.081 ns
-     - 0.097 ns
+     - 0.237 ns
+     - 0.275 ns
+     - 0.087 ns
+     - 0.104 ns
    * - ``ring_in_*``
-     - 0.412 ns
-     - 0.270 ns
-     - 0.143 ns
-     - 0.099 ns
+     - 0.434 ns
+     - 0.298 ns
+     - 0.152 ns
+     - 0.110 ns
 
 Outline and pins
 ----------------
@@ -228,8 +217,8 @@ at 1,806.30 um clear. The abstract check prints this strap as a note.
 
 The block takes 3% of the supply per rail (54 mV at 1.8 V) of static IR drop,
 measured from its met5 straps, with each bank taken at 6 mW (estimate).
-Sign-off's IR check passed against that limit at run pass3, at 126.0 mW on
-the sustained workload (about 70 mA per rail). Drops of the chip's grid and
+Sign-off's IR check passed against that limit at run pass5, at 133.2 mW on
+the sustained workload (about 74 mA per rail). Drops of the chip's grid and
 the block's add. If the chip holds the whole path from its pads to 5% of the
 supply, which is sign-off's default limit, its own grid may drop at most 2%
 (36 mV) between the pads and the block's straps while it carries the block's
@@ -245,9 +234,11 @@ inside the block, through two-flop synchronizers. In scan shift both run at
 20 MHz in phase from the tester.
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pins. At run pass3 the ``clk`` registers were reached
-3.55 to 5.35 ns after the ``clk`` pin at ss_100C_1v60, a skew of 1.80 ns, and
-the ``ring_clk`` registers 4.41 to 4.43 ns after theirs. The chip must clock
+not from the clock pins. At run pass5 the ``clk`` registers were reached
+3.57 to 4.74 ns after the ``clk`` pin at ss_100C_1v60 without derates, a skew
+of 1.17 ns, and the ``ring_clk`` registers 4.02 to 4.04 ns after theirs
+(``make check-clock-tree``). The mean arrivals with the SDC's derates were
+4.232 and 4.125 ns, and 1.600 and 1.544 ns at ff_n40C_1v95. The chip must clock
 its registers on these paths at the block's mean arrival, or give up the
 difference from its budget. The timing models carry each clock's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a
@@ -290,10 +281,9 @@ chip clock tree can balance against.
 
 The budget of a stream applies to both directions, so ``pix_ready`` also has
 7.1 ns inside the block, and ``res_ready`` arrives 6.8 ns into the cycle.
-The minimum port delays are 0 ns. The registers at the ports were up to
-0.925 ns from the mean at run pass3 against sign-off's 0.5 ns (the result
-output registers, late), so those ports have that much less than their
-budget until it is closed. The ring passes each byte through one register, so
+The minimum port delays are 0 ns. The registers at the ports lie within
+sign-off's 0.5 ns of the mean arrival at every corner in run pass5, so the
+budgets hold as written. The ring passes each byte through one register, so
 between two blocks the ring path is a flop, the chip's wire and a flop, and
 the chip must time it for hold against the ``ring_clk`` skew between
 neighbouring blocks.
@@ -396,8 +386,8 @@ Scan
 ----
 
 Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
-stitched after placement. At run pass3 six chains held 584 flops and two held
-583, and chain 7 starts with the ``ring_clk`` flops followed by one lockup
+stitched after placement. At run pass5 seven chains held 584 flops and one
+held 583, and chain 7 starts with the ``ring_clk`` flops followed by one lockup
 latch. ``scan_en`` high shifts the chains and opens every clock gate.
 ``test_mode`` high bypasses the reset synchronizers, so the reset ports drive
 the flops directly, and must be held high for the whole test. Shift runs at
@@ -408,7 +398,7 @@ and ``scan_out`` is tied low in the RTL and the synthesized netlist.
 Power
 -----
 
-Sign-off's power check gave 126.0 mW at run pass3, with the
+Sign-off's power check gave 133.2 mW at run pass5, with the
 activity of the sustained workload (one blob every 48 cycles at full line
 rate) and each bank at 6 mW. The bank share, 60 mW, is the locked estimate,
 so the total is an estimate too. Four blocks take about 0.50 W.

@@ -9,91 +9,115 @@ The block is placed and routed on sky130hd at 80 MHz with our own Yosys and
 OpenROAD flow, and synthesized on IHP SG13G2 as the reference. It is built
 with 8 pixels per cycle in the feature datapath.
 
-![Routed block](runs/final_pass3.png)
+![Routed block](runs/final_pass5.png)
 
-The picture shows run `pass3` (placement at commit `f5c64d1`, clock trees at
-`2a34007`, ECO at `9149114`): ten banks in two rows of five, the line-buffer pairs in
-columns 0 to 3, the tree banks in column 4, and the logic in the band between
-the rows.
+The picture shows run `pass5` (commit `270b074`): ten banks in two rows of
+five, the line-buffer pairs in columns 0 to 3, the tree banks in column 4, and
+the logic in the band between the rows.
 
 ## Targets and results
 
-The block is **not signed off**. The whole sign-off run on `pass3` ends in
-SIGNOFF FAIL: 25 checks pass (among them DRC, LVS, routing, antenna, grid, IR drop, power, gate-level simulation, equivalence, crossings, bench, coverage and mutants), and rtl, slack, clocks and electrical fail, and every item that failed stands in `signoff/pending` with
-its figure. The block is flat, so sign-off's timing is its flat timing. Each
-figure below names the run that made it (records in `runs/`).
+@VERDICT@ The block is flat, so sign-off's timing is its flat timing. Each
+figure below names the run that made it (records in `runs/`). Run `pass5` is
+`make signoff` from a clean clone, described in its record.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate | 1 blob per 48 cycles | 48 cycles | sign-off bench, `pass3` |
-| Blobs dropped at that rate | 0 | 0 | sign-off bench, `pass3` |
-| Descriptor-to-result latency | at most 96 cycles | 94 cycles | sign-off bench, `pass3` |
-| Mutants caught (sky130 level) | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, `pass3` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off coverage, `pass3` |
-| Size | about 36,000 cells | 39,453 cells from synthesis | sign-off size, `pass3` |
-| Core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns met | **-2.742 ns** (72 endpoints) | sign-off slack, `pass3` |
-| Hold at ff (func) | met | **-0.028 ns** (2 endpoints) | sign-off slack, `pass3` |
-| Scan shift (20 MHz), hold | met | **-0.184 ns** at ss | sign-off slack, `pass3` |
-| Slew at ss | 0.5 ns | **1,122 pins over** | sign-off electrical, `pass3` |
-| Port registers against the mean clock arrival | 0.5 ns | **0.925 ns** | sign-off clocks, `pass3` |
-| Static IR drop | 3% per rail | passes | sign-off ir, `pass3` |
-| Power at the workload | (no limit) | 126.0 mW | sign-off power, `pass3` |
-| DRC, LVS, antennas, routing | clean | clean | sign-off, `pass3` |
-| Outline | 2:1 at 48% | 3,667.58 x 1,833.79 um, 48.00% | `make check-utilization`, `pass3` |
-| Scan chains | 8, equal within one flop | 584 x 6, 583 x 2, all shift | `make check-scan`, `pass3` |
-| IHP reference at slow_1p08V_125C | meets 12.5 ns after synthesis | +4.523 ns | `make sta-ihp`, `0cfa3d4` |
-| IHP netlist runs the testbench | every run passes | bench 15 of 15, gatesim 11 of 11 on the netlist | `signoff` on the IHP level, `0cfa3d4` |
+| Sustained rate | 1 blob per 48 cycles | 48 cycles | sign-off bench, `pass5` |
+| Blobs dropped at that rate | 0 | 0 | sign-off bench, `pass5` |
+| Descriptor-to-result latency | at most 96 cycles | 94 cycles | sign-off bench, `pass5` |
+| Mutants caught (sky130 level) | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, `pass5` |
+| Mutants caught (IHP level) | 85% | 27 of 30, 19 of 20 | sign-off mutants on the IHP level, `pass5` |
+| Coverage | 90% of lines and branches | 100% of lines, 429 of 430 branches | sign-off coverage, `pass5` |
+| Size | about 36,000 cells | 39,376 cells from synthesis | sign-off size, `pass5` |
+| Core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns met | +0.126 ns | sign-off slack, `pass5` |
+| Hold, worst over the corners (func) | met | +0.078 ns | sign-off slack, `pass5` |
+| Scan shift (20 MHz), setup and hold | met | met at every corner | sign-off slack, `pass5` |
+| Port registers against the mean clock arrival | 0.5 ns | within it at every corner | sign-off clocks, `pass5` |
+| Clock pin slew at tt | 150 ps | within it | sign-off clocks, `pass5` |
+| Slew at ss | 0.5 ns | **918 pins over** (worst 0.861 ns), 1 at tt | sign-off electrical, `pass5` |
+| Static IR drop | 3% per rail | passes | sign-off ir, `pass5` |
+| Power at the workload | (no limit) | 133.2 mW | sign-off power, `pass5` |
+| DRC, LVS, antennas, routing | clean | **1 npc.2 marker** in DRC; LVS 10 of 10, antennas and routing clean | sign-off, `pass5` |
+| Register names against the RTL | every register matched | every register matched | sign-off rtl, `pass5` |
+| Outline | frozen 3,667.58 x 1,833.79 um | as frozen, 48.01% at the floorplan | `make check-utilization`, `pass5` |
+| Clock tree (floorplan, Clocking) | `clk` skew 1.0 ns, banks ahead of their capture flops | **`clk` skew 1.17 ns** (3.57 to 4.74 ns at ss); banks ahead by at least 0.165 ns | `make check-clock-tree`, `pass5` |
+| Scan chains | 8, equal within one flop | 584 x 7, 583 x 1, all shift | `make check-scan`, `pass5` |
+| Four-state reset run | no control output unknown | none unknown, from each of 16 power-up states of the reset synchronizer | `make check-xprop`, `pass5` |
+| Hand-off views | each checked | LEF, GDS and both timing models pass their checks | `make handoff`, `pass5` |
+| IHP reference at slow_1p08V_125C | meets 12.5 ns after synthesis | +4.856 ns | `make sta-ihp`, `pass5` |
+| IHP reference hold at fast_1p32V_m40C | reported | -0.242 ns (no hold repair before placement) | `make sta-ihp`, `pass5` |
+| IHP netlist runs the testbench | every run passes | all 12 bench runs on the netlist | sign-off gatesim on the IHP level, `pass5` |
 
 Figures in bold miss their limit; `signoff/pending` holds each with its cause.
 
 ## RTL freeze
 
-The RTL is frozen as it stands at commit `0cfa3d4`. Later RTL changes need a reason from a
-report, a review or a failing test. At freeze the bench reaches 100% of lines
-(1,051 of 1,051) and 429 of 430 branches (99.8%), and coverage is part of CI
-from here on. The frozen netlist (39,453 cells from synthesis) gives this
-outline at 48% utilization and 2:1:
+The RTL was frozen at commit `0cfa3d4`, and later RTL changes need a reason
+from a report, a review or a failing test. The one change since is the pixel
+writer's hold decision, which now comes from the fetch's registers (review
+R12): the whole sign-off run `pass3` missed setup by 2.742 ns on that path,
+about 40 cells from `u_line_writer.line_count` to `input_data`. Coverage is
+part of CI and stands at 100% of lines and 429 of 430 branches.
+
+The outline was fixed at freeze, and the floorplan takes it as given, so
+utilization now follows the netlist:
 
 | | Width (um) | Height (um) | Area (um²) |
 |---|---|---|---|
 | Die | 3,667.58 | 1,833.79 | 6,725,571.5 |
 | Core | 3,647.34 | 1,811.52 | 6,607,229.4 |
 
-Utilization at the floorplan is 48.00% (instances, banks and taps included,
-over the core; `make check-utilization`, run `pass3`).
+Utilization at the floorplan is 48.01% in run `pass5` (instances, banks and
+taps over the core; `make check-utilization`).
 
 ## Closed and open
 
-Closed in this revision: the four cases of the second plan review (queue
-selection, synchronized core reset, ring packet framing, line index past
-8,191), each with its test; the clock tree, global and detailed routing, ECO,
-final and streaming stages; GDS; the whole sign-off run in both modes at every
-corner, with DRC, LVS, antennas, routing, grid and IR drop clean; the own
-checks in `make check-own`; the grid picture for R7 (`runs/grid_pass3.png`);
-RTL freeze with coverage in CI.
+Closed in this revision, each with its figure in run `pass5`:
+
+- Setup at ss: the writer's hold decision from registers, wire estimates
+  raised to what extraction finds (`runs/09_estimates.rst`), and repairs with
+  a 0.1 ns margin. Setup and hold are met in both modes at every corner.
+- Clock trees: the tree builder balances the gated branches and buffers long
+  wires, a repeated trunk runs from each clock pin, bank read clocks have
+  buffers of their own above their capture flops, and slow leaves get
+  buffers. Port registers and clock pin slew meet sign-off.
+- Hold in the functional mode and in shift: met, with a shift-mode hold
+  repair in a session of its own after the tree.
+- Register names: synthesis maps register arrays word by word, so sign-off's
+  `rtl` check matches every register.
+- The four-state reset run starts from each power-up state of the core reset
+  synchronizer, whose first flop has no reset by design.
+- Mutants: new bench scenarios catch the write-select stop and the clock
+  gates' test enable; both levels meet their bars.
+- The ECO stage keeps routed wires (incremental global route, only changed
+  nets rerouted), extracts its result and keeps it only when no figure gets
+  worse. In run `pass5` its check rejected it (below).
+- CI: 13 minutes on a clean clone, with placement not timing-driven.
+- Hand-off: `make handoff` writes and checks the abstract, the GDS, the timing
+  models at both corners, netlist, parasitics and constraints; the
+  integration notes give the figures.
+- Four blocks on one ring (`make ring-chain`) and every bench run on the IHP
+  netlist pass.
 
 Open:
 
-- Setup at ss misses by 2.742 ns on the pixel writer's hold decision
-  (`u_line_writer.line_count` to `input_data`, about 40 cells). The RTL needs
-  that decision a cycle earlier; this is the first RTL change after freeze
-  that a report calls for.
-- The ECO stage makes timing worse: its whole global route lets the detailed
-  router route the block again, and the repairs' buffers end on long wires.
-  It must keep the routed wires or repeat extraction and repair after routing.
-- Hold misses in shift (-0.184 ns) and at ff (-0.028 ns), 1,122 pins over the
-  slew limit, port registers 0.925 ns from the mean clock arrival, and clock
-  pin slew of 269 ps at typical against 150 ps.
-- Sign-off's register comparison with the RTL fails on the names of
-  two-dimensional register arrays in the netlist.
-- Own checks: `clk` skew 1.80 ns against the floorplan's 1.0 ns, and the
-  four-state reset simulation shows the ready and valid outputs unknown.
+- @OPEN_VERDICT@
+- Slew: 918 pins over 0.5 ns at ss on long nets. The ECO fixed all but 464
+  of them, but its reroute cost 0.19 ns of setup and broke 15 capacitance
+  limits, so its check rejected the result and the final stage took the
+  routed database. Repairing slew before routing against the raised
+  estimates, and an ECO that resizes without rerouting, are the next steps.
+- The logic still packs into one knot east of the band's centre
+  (`runs/congestion_pass5.png`); placing the units along the data flow was
+  not tried.
+- The top VGND met5 strap lies at y 1,806.30 um, off the 54.4 um pitch that
+  the chip's grid shares (the hand-off LEF check notes it).
 - The IHP level has no layout, so sign-off's layout and timing checks cannot
   run there (rows starting `tool:` in `signoff/pending`, with the stand-ins
-  named), and its mutant draw catches 25 of 30 against 85%.
-- `make signoff` has not yet run end to end from a clean checkout: run
-  `pass3` used the Makefile's commands from a script, with one antenna round
-  run by hand (record of run pass3 in `runs/`).
+  named). Its hold at the fast corner is -0.242 ns without any hold repair.
+- Release 1.0 is not made: the closing run is not SIGNOFF PASS, and a second
+  clean `make signoff` on a release commit has not run.
 
 ## Building and testing
 
