@@ -125,12 +125,12 @@ not reached.
    * - pass5
      - 270b074
      - clean ``make signoff``
-     - SIGNOFF_SETUP
-     - SIGNOFF_TNS
-     - SIGNOFF_HOLD
+     - +0.126 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.078
      - 0
-     - 0
-     - AREA
+     - 1 (npc.2)
+     - 434,135 cells
      - run pass5
 
 Run ``function`` is sign-off's own check of the RTL at ``95c3495``
