@@ -110,3 +110,42 @@ abuts an ``and2_0`` (``_36413_`` and ``_36491_``); the flow pads only
 ``conb_1`` at legalisation. It stands in ``signoff/pending`` with that cause.
 With the renewed figures and that row, the sign-off command ran again on the
 same build.
+
+Slew: three attempts
+--------------------
+
+Slew at ss is the one class of sign-off that stays open on the routed block.
+Three approaches were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Run
+     - Slew pins over 0.5 ns at ss
+     - Setup at ss (ns)
+     - Outcome
+   * - ECO with a whole new global route
+     - ``pass3``
+     - 1,122 (sign-off)
+     - -2.742
+     - the block was routed again and got worse
+   * - ECO with incremental routing, margins of 20%
+     - ``pass5``
+     - 918 before, 464 after
+     - +0.126 before, -0.065 after
+     - rejected by the ECO's check
+   * - repair at global route with margins of 20%, no ECO
+     - trial ``grt-margin``
+     - 123
+     - +0.020
+     - not in the flow yet
+
+The trial took the clock tree database of run ``pass5`` through the global
+route stage with ``repair_design -slew_margin 20 -cap_margin 20`` in place of
+the plain call, then the detailed route stage and extraction at both corners,
+from copies of the stage scripts at 4 threads. On its own extraction it gave
+setup +0.020 ns and hold +0.073 ns at ff, 123 pins over the slew limit and
+none over capacitance. Run at a different thread count, it is not a result
+of the flow; it shows that the slew repair belongs before routing, where the
+raised estimates now see the wires, and is the change for the next run.
