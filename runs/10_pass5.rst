@@ -111,6 +111,40 @@ abuts an ``and2_0`` (``_36413_`` and ``_36491_``); the flow pads only
 With the renewed figures and that row, the sign-off command ran again on the
 same build.
 
+Own checks and hand-off
+-----------------------
+
+``make check-own`` on the final database. Its make stopped at the clock tree
+check, and ``make check-targets`` was then run on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan_shift
+     - PASS: chains of 584 flops (seven) and 583 (one), every ``scan_out``
+       repeats its ``scan_in`` after exactly its chain's length
+   * - reset_xprop
+     - PASS: no control output unknown from the fourth reset edge on, from
+       each of 16 power-up states of the core reset synchronizer
+   * - utilization
+     - PASS: die 3,667.6 x 1,833.8 um as frozen, 48.01% at the floorplan,
+       50.56% after routing
+   * - clock_tree
+     - FAIL: ``clk`` 3.57 to 4.74 ns, skew 1.17 ns against 1.0 ns;
+       ``ring_clk`` 4.02 to 4.04 ns; every bank leads its earliest capture
+       flop by at least 0.165 ns
+   * - targets
+     - PASS: 24 scan clock gates on ``scan_en``, 17 RTL files shared by both
+       kits
+
+``make handoff`` on the same database passed every check: the abstract's
+pins on their edges (70 west, 66 east, 20 north, 20 south), the GDS against
+the abstract (201 met4 and 34 met5 supply shapes per net), and both timing
+models within 20 ps of the flat port slack (worst 18 ps at ss, on
+``ring_in_*`` setup).
+
 Slew: three attempts
 --------------------
 

@@ -106,8 +106,12 @@ Open:
 - Slew: 918 pins over 0.5 ns at ss on long nets. The ECO fixed all but 464
   of them, but its reroute cost 0.19 ns of setup and broke 15 capacitance
   limits, so its check rejected the result and the final stage took the
-  routed database. Repairing slew before routing against the raised
-  estimates, and an ECO that resizes without rerouting, are the next steps.
+  routed database. A trial that repairs at global route with 20% margins
+  left 123 pins with setup at +0.020 ns (`runs/10_pass5.rst`); it is the
+  change for the next run.
+- DRC: one npc.2 marker where an `o21ai_0` abuts an `and2_0`; legalisation
+  pads only `conb_1`.
+- Own clock-tree check: `clk` skew 1.17 ns against the floorplan's 1.0 ns.
 - The logic still packs into one knot east of the band's centre
   (`runs/congestion_pass5.png`); placing the units along the data flow was
   not tried.
