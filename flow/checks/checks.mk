@@ -18,7 +18,9 @@ RING_SKEW_LIMIT_NS := 0.5
 
 .PHONY: check-own check-scan check-xprop check-utilization check-clock-tree check-targets
 
-check-own: check-scan check-xprop check-utilization check-clock-tree check-targets
+# Every check runs, and the target fails if any of them failed
+check-own:
+	$(MAKE) -k check-scan check-xprop check-utilization check-clock-tree check-targets
 
 # Run a check with a time limit and keep its log
 # A check passes only on exit status 0 with its own PASS line last. A crash, a time-out or
