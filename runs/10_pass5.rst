@@ -109,7 +109,59 @@ that give them (``6fc3538``). The npc.2 marker lies where an ``o21ai_0``
 abuts an ``and2_0`` (``_36413_`` and ``_36491_``); the flow pads only
 ``conb_1`` at legalisation. It stands in ``signoff/pending`` with that cause.
 With the renewed figures and that row, the sign-off command ran again on the
-same build.
+same build, on both levels as ``make signoff`` runs it::
+
+   OPEN  drc          3 of 4 items passed, 1837 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN curacao_dfc (not signed off): 27 passed; open: drc, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN curacao_dfc_ihp (not signed off): 7 passed; open: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions; not applicable: lock, frozen, rebuilt, levels, faults
+
+The sky130 figures: setup +0.126 ns and hold +0.078 ns (worst over modes and
+corners), power 133.2 mW at the workload, 39,440 cells from synthesis,
+434,135 um2 of cells, 2.88 m of wire. Bench interval 48 cycles, 0 dropped,
+latency 94. Mutants 28 of 30 and 19 of 20 (survivors: the ring side's
+synchronizer first stage without reset, the fetch's read issue stuck at 1,
+the moments unit's ``closing[1]``); on the IHP level 27 of 30 and 19 of 20,
+with the IHP tree wrapper's read enable during writes as the third survivor.
+Lock is not applicable in a clone outside the project's folder, where the
+locked copy cannot be found.
+
+.. list-table:: Sign-off by class, run pass3 against run pass5
+   :header-rows: 1
+
+   * - Class
+     - Run pass3
+     - Run pass5
+   * - setup at ss (func)
+     - -2.742 ns, 72 endpoints
+     - +0.126 ns
+   * - hold at ff (func)
+     - -0.028 ns
+     - met (+0.078 ns worst)
+   * - hold in shift
+     - -0.184 ns at ss
+     - met
+   * - slew at ss
+     - 1,122 pins
+     - 918 pins (open)
+   * - capacitance
+     - 22 pins
+     - 0
+   * - port registers from the mean
+     - 0.925 ns
+     - within 0.5 ns
+   * - clock pin slew at tt
+     - 269 ps, 463 pins
+     - within 150 ps
+   * - rtl registers
+     - 344 differ
+     - all matched
+   * - DRC
+     - clean
+     - 1 npc.2 marker (open)
+   * - power
+     - 126.0 mW
+     - 133.2 mW
 
 Own checks and hand-off
 -----------------------

@@ -17,7 +17,16 @@ the logic in the band between the rows.
 
 ## Targets and results
 
-@VERDICT@ The block is flat, so sign-off's timing is its flat timing. Each
+The block is **not signed off**. The closing run `pass5` ends in **SIGNOFF
+OPEN**: 27 of sign-off's checks pass on the sky130 level, among them slack
+(setup and hold in both modes at every corner), clocks, DRC's other rules,
+LVS, antennas, routing, grid, IR drop, power, gate-level simulation,
+equivalence, rtl, crossings, bench, coverage, mutants and record, and two stay
+open on their pending rows: one npc.2 marker in DRC and 918 pins over the
+slew limit at ss. The IHP level ends in SIGNOFF OPEN with 7
+checks passing (design, size, bench, coverage, mutants, goals, record) and
+every bench run passing on its netlist; its layout checks stand as rows that
+start with `tool:`, since the reference has no layout. The block is flat, so sign-off's timing is its flat timing. Each
 figure below names the run that made it (records in `runs/`). Run `pass5` is
 `make signoff` from a clean clone, described in its record.
 
@@ -93,7 +102,7 @@ Closed in this revision, each with its figure in run `pass5`:
 - The ECO stage keeps routed wires (incremental global route, only changed
   nets rerouted), extracts its result and keeps it only when no figure gets
   worse. In run `pass5` its check rejected it (below).
-- CI: 13 minutes on a clean clone, with placement not timing-driven.
+- CI: 14 minutes on a clean clone, with placement not timing-driven.
 - Hand-off: `make handoff` writes and checks the abstract, the GDS, the timing
   models at both corners, netlist, parasitics and constraints; the
   integration notes give the figures.
@@ -102,7 +111,6 @@ Closed in this revision, each with its figure in run `pass5`:
 
 Open:
 
-- @OPEN_VERDICT@
 - Slew: 918 pins over 0.5 ns at ss on long nets. The ECO fixed all but 464
   of them, but its reroute cost 0.19 ns of setup and broke 15 capacitance
   limits, so its check rejected the result and the final stage took the
@@ -134,9 +142,9 @@ beside the flow through placement, then the floorplan check, the IHP timing
 script and `signoff run --early` on both levels, and ends with a line
 `ci: N passed, N failed`. CI places without timing-driven net weights
 (`PLACE_TIMING_DRIVEN=0`), which only the full flow needs: global placement
-then takes one minute instead of ten. On a clean clone of commit `3a89028`
-with `THREADS=4`, on a machine that was also running two place-and-route
-jobs, `.ci/run` passed 6 of 6 steps in 13 minutes 21 seconds.
+then takes one minute instead of ten. On a clean clone of commit `e36c06b`
+with `THREADS=4`, on a machine that was also running the sign-off command,
+`.ci/run` passed 6 of 6 steps in 13 minutes 46 seconds.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis,
 floorplan, power grid, placement with scan, clock trees, global and detailed
