@@ -26,9 +26,14 @@ open on their pending rows: one npc.2 marker in DRC and 918 pins over the
 slew limit at ss. The IHP level ends in SIGNOFF OPEN with 7
 checks passing (design, size, bench, coverage, mutants, goals, record) and
 every bench run passing on its netlist; its layout checks stand as rows that
-start with `tool:`, since the reference has no layout. The block is flat, so sign-off's timing is its flat timing. Each
-figure below names the run that made it (records in `runs/`). Run `pass5` is
-`make signoff` from a clean clone, described in its record.
+start with `tool:`, since the reference has no layout.
+
+The block is flat, so sign-off's timing is its flat timing. Each figure below
+names the run that made it (records in `runs/`). Run `pass5` is `make
+signoff` from a clean clone of `8ad787a`, brought up to `6fc3538` while it
+ran; its record says which stage ran on which commit. Its figures are those of
+commit `6fc3538`, whose later commits change only documents and the own-check
+target.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -38,7 +43,7 @@ figure below names the run that made it (records in `runs/`). Run `pass5` is
 | Mutants caught (sky130 level) | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, `pass5` |
 | Mutants caught (IHP level) | 85% | 27 of 30, 19 of 20 | sign-off mutants on the IHP level, `pass5` |
 | Coverage | 90% of lines and branches | 100% of lines, 429 of 430 branches | sign-off coverage, `pass5` |
-| Size | about 36,000 cells | 39,376 cells from synthesis | sign-off size, `pass5` |
+| Size | about 36,000 cells | 39,440 cells from synthesis | sign-off size, `pass5` |
 | Core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns met | +0.126 ns | sign-off slack, `pass5` |
 | Hold, worst over the corners (func) | met | +0.078 ns | sign-off slack, `pass5` |
 | Scan shift (20 MHz), setup and hold | met | met at every corner | sign-off slack, `pass5` |
