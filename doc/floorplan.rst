@@ -348,23 +348,29 @@ the rising edge, so any rise and fall imbalance in the tree also shortens or
 lengthens the half cycle. Timing with propagated clocks includes it.
 
 The tree is built in the clock tree stage as follows. The tree builder makes
-one H-tree over the flops (leaf clusters of up to 20 flops within 60 um) and a
-second, shorter one for the clock gates and the bank pins, and balances the
-two by delay buffers at the root of the shorter one. Its balancing of the
-gated branches is coarse, so the flow then measures each gate's flops against
-the free flops and puts delay cells in front of the gate's clock input until
-the two means lie within 0.1 ns. A ``clkbuf_16`` beside each clock pin drives
-the port's wire to the roots, and clock wires longer than 400 um get
-repeaters. The tree builder leaves the banks on the gates' tree, up to 1.1 ns
-behind their capture flops, so each bank's read clock pin is then moved to the
-net that feeds the leaf buffer of its earliest capture flop. The bank clock so
-leads its capture flops by about one buffer delay. The tree has no
-non-default routing rule.
+the H-tree over the flops with leaf clusters of up to 12 flops within 40 um on
+``clkbuf_8`` and ``clkbuf_16``, which keeps each leaf net near 50 fF and the
+clock pins near 100 ps of slew at the typical corner against sign-off's
+150 ps. It balances the clock gates' branches against the free ones itself
+(level balancing) and buffers long tree wires before it balances latency, so
+that both count. A ``clkbuf_16`` beside each clock pin then drives a trunk to
+the tree's root with a repeater every 400 um, which adds the same delay to
+every sink.
 
-The registers at the ports must lie within 0.5 ns of the mean arrival. The
-descriptor input registers come out of the tree up to 1.3 ns early, on leaves
-near the root, and the ECO stage gives each early group a delay buffer of its
-own.
+The flow then adds buffers where the tree leaves a clock pin slow: one at the
+centre of the slow flops of a leaf, and one halfway along the wire of each
+line-buffer bank's write clock pin. Each bank's read clock pin moves off the
+banks' tree to a buffer of its own, fed from the net two levels above the leaf
+of its earliest capture flop and placed halfway between that net's driver and
+the bank. The bank clock passes one buffer where the capture flops pass two,
+so it leads them by about one buffer delay, and a bank that still leads by
+less than 0.1 ns is fed from one level higher. The tree has no non-default
+routing rule.
+
+The registers at the ports must lie within 0.5 ns of the mean arrival. They
+come out of this tree within 0.4 ns of it, and the ECO stage gives an early
+group on a leaf a buffer of its own only when it lies more than 0.3 ns ahead.
+Clock gates are not counted among them, since a gate sits above its flops.
 
 We hold the built tree to three limits at the slow corner, checked on the
 final database by the clock tree check of ``make check-own``: the insertion
