@@ -28,7 +28,8 @@ SDC := constraints/$(TOP).func.sdc
 SHIFT_SDC := constraints/$(TOP).shift.sdc
 IHP_SDC := constraints/$(TOP)_ihp.func.sdc
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
-PLATFORM_FILES := $(PLATFORM)/$(SRAM).lef $(PLATFORM)/$(SRAM)_TT_1p8V_25C.lib $(PLATFORM)/layer_rc.tcl
+PLATFORM_FILES := $(PLATFORM)/$(SRAM).lef $(PLATFORM)/$(SRAM)_TT_1p8V_25C.lib $(PLATFORM)/layer_rc.tcl \
+  $(PLATFORM)/npc_pairs.tcl
 
 FLOW_ENV := TOP=$(TOP) OUT_DIR=$(OUT) PLATFORM_DIR=$(PLATFORM) THREADS=$(THREADS) SDC_FILE=$(SDC) \
   SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) QT_QPA_PLATFORM=offscreen
@@ -78,10 +79,12 @@ $(OUT)/1_synth.v: $(STAMPS)/synth
 
 # Kit views that the flow alters
 $(STAMPS)/platform: FORCE
-	$(call stamp,$(SCRIPTS)/platform.tcl,$(PDK_ROOT))
+	$(call stamp,$(SCRIPTS)/platform.tcl $(SCRIPTS)/npc_pairs.py,$(PDK_ROOT))
 
 $(PLATFORM_FILES) &: $(STAMPS)/platform
 	tclsh $(SCRIPTS)/platform.tcl $(PLATFORM)
+	klayout -zz -r $(SCRIPTS)/npc_pairs.py -rd gds=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	  -rd out=$(PLATFORM)/npc_pairs.tcl
 
 # Floorplan, power grid and placement
 $(STAMPS)/floorplan: FORCE $(OUT)/1_synth.v $(PLATFORM_FILES)

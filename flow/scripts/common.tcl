@@ -68,6 +68,70 @@ proc check_legal_placement {} {
   }
 }
 
+# Abutting cells whose NPC breaks npc.2
+# The pair table comes from npc_pairs.py. A cell's right-facing side is its left side
+# when it is mirrored in x (MY, R180).
+proc npc_pairs {} {
+  if {![info exists ::npc_bad_pairs]} {
+    uplevel #0 [list source $::platform_dir/npc_pairs.tcl]
+    set ::npc_bad_set [dict create]
+    foreach pair $::npc_bad_pairs {
+      dict set ::npc_bad_set $pair 1
+    }
+  }
+  set rows [dict create]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]] || ![$inst isPlaced]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend rows $y [list $x [$master getWidth] $inst]
+  }
+  set found {}
+  dict for {y cells} $rows {
+    set previous {}
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell x width inst
+      if {$previous ne ""} {
+        lassign $previous previous_x previous_width previous_inst
+        if {$previous_x + $previous_width == $x} {
+          set mirrored_left [expr {[$previous_inst getOrient] in {MY R180}}]
+          set mirrored_right [expr {[$inst getOrient] in {MY R180}}]
+          set left_key [[$previous_inst getMaster] getName],[expr {$mirrored_left ? "left" : "right"}]
+          set right_key [[$inst getMaster] getName],[expr {$mirrored_right ? "right" : "left"}]
+          if {[info exists ::npc_profile($left_key)] && [info exists ::npc_profile($right_key)] &&
+              [dict exists $::npc_bad_set $::npc_profile($left_key),$::npc_profile($right_key)]} {
+            lappend found [list $previous_inst $inst]
+          }
+        }
+      }
+      set previous $cell
+    }
+  }
+  return $found
+}
+
+# Legalization keeps offending pairs a site apart: the right-hand cell gets a site of
+# padding on its left and the placement is legalized again, until no pair is left.
+proc separate_npc_pairs {} {
+  set padded {}
+  for {set round 0} {$round < 5} {incr round} {
+    set pairs [npc_pairs]
+    if {![llength $pairs]} {
+      puts "npc pairs: none abut, [llength $padded] cells padded"
+      return
+    }
+    foreach pair $pairs {
+      lappend padded [[lindex $pair 1] getName]
+    }
+    set padded [lsort -unique $padded]
+    set_placement_padding -left 1 -instances [get_cells $padded]
+    detailed_placement
+  }
+  fail "npc pairs: [llength [npc_pairs]] offending abutments remain after five rounds"
+}
+
 proc check_supply_pins {} {
   set floating 0
   foreach inst [$::block getInsts] {

@@ -333,6 +333,7 @@ switch -- $step {
     report_tree_spread "ring"
 
     detailed_placement
+    separate_npc_pairs
     check_legal_placement
     write_db $out_dir/5_1_cts.odb
 
@@ -361,6 +362,7 @@ switch -- $step {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
     detailed_placement
     optimize_mirroring
+    separate_npc_pairs
     check_legal_placement
     global_connect
     check_supply_pins
@@ -395,6 +397,7 @@ switch -- $step {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
     detailed_placement
     optimize_mirroring
+    separate_npc_pairs
     check_legal_placement
     global_connect
     check_supply_pins

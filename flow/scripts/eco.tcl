@@ -159,6 +159,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+separate_npc_pairs
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

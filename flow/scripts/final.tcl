@@ -13,6 +13,11 @@ check_supply_pins
 if {[check_antennas]} {
   fail "antenna violations in the final database"
 }
+set npc_abutments [npc_pairs]
+puts "npc pairs: [llength $npc_abutments] offending abutments"
+foreach pair $npc_abutments {
+  puts "npc pair: [[lindex $pair 0] getName] [[lindex $pair 1] getName]"
+}
 
 write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def

@@ -33,6 +33,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 detailed_placement
+separate_npc_pairs
 check_legal_placement
 global_route -congestion_report_file $out_dir/6_1_grt_congestion_repair.rpt -verbose
 

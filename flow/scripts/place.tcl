@@ -55,10 +55,12 @@ switch -- $step {
 
   detail {
     # Legalization
-    # conb_1 abutting some cells breaks the npc.2 spacing rule, so it is padded.
+    # conb_1 abutting some cells breaks the npc.2 spacing rule, so it is padded, and
+    # other pairs that break it are parted a site after legalization.
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
     optimize_mirroring
+    separate_npc_pairs
     check_constraints
     check_legal_placement
     check_banks
