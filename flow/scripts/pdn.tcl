@@ -33,7 +33,9 @@ for {set pair 0} {$pair < 14} {incr pair} {
 
 # Core grid
 # The met5 pitch is a multiple of both the met5 track and the row height, so the chip's
-# grid can share it. The met5 straps are the block's supply pins.
+# grid can share it. The met5 straps are the block's supply pins. An offset of three rows
+# keeps the top pair inside the core, where the grid generator would otherwise pull its
+# VGND strap off the pitch.
 define_pdn_grid -name core -starts_with POWER -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 foreach offset $met4_offsets {
@@ -41,7 +43,7 @@ foreach offset $met4_offsets {
     -pitch [expr {$column_pitch / double($dbu)}] -offset $offset
 }
 add_pdn_stripe -grid core -layer met5 -width $strap_width -spacing $pair_spacing \
-  -pitch 54.4 -offset 13.6
+  -pitch 54.4 -offset 8.16
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
