@@ -52,6 +52,90 @@ proc match_ring_latency {} {
           [mean_arrival [all_registers -clock ring_clk -clock_pins]] $target]
 }
 
+# Register clock pins below a clock gate, through the buffers of its branch
+proc gated_clock_pins {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend found [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $found
+}
+
+# Gated branches against the free registers
+# The tree builder balances levels across the clock gates but not their latency, and
+# the gated registers come out up to 0.9 ns ahead of the free ones. Delay cells before
+# each early gate's clock pin bring its registers' mean arrival to within about half a
+# cell delay of the free registers' mean. The gate's enable then gains that time.
+proc balance_gated_branches {} {
+  set gated {}
+  set gates {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {__s?dlclkp_\d+$} [[$inst getMaster] getName]]} {
+      set pins [gated_clock_pins $inst]
+      if {![llength $pins]} {
+        fail "clock gate [$inst getName] drives no register"
+      }
+      lappend gates $inst $pins
+      foreach pin $pins {
+        dict set gated [get_full_name $pin] 1
+      }
+    }
+  }
+  set free {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![dict exists $gated [get_full_name $pin]]} {
+      lappend free $pin
+    }
+  }
+  set target [mean_arrival $free]
+
+  set inserted 0
+  for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    foreach {gate pins} $gates {
+      set shortfall [expr {$target - [mean_arrival $pins]}]
+      set cell ""
+      foreach {candidate delay} {sky130_fd_sc_hd__clkdlybuf4s50_2 0.80 sky130_fd_sc_hd__clkbuf_4 0.25} {
+        if {$shortfall >= $delay / 2 + 0.1} {
+          set cell $candidate
+          break
+        }
+      }
+      if {$cell eq ""} {
+        continue
+      }
+      lassign [$gate getLocation] x y
+      set name clock_gate_delay_$inserted
+      insert_buffer -load_pins [get_pins "[$gate getName]/CLK"] -buffer_cell $cell -buffer_name $name \
+        -net_name ${name}_net -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+      incr inserted
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  foreach {gate pins} $gates {
+    puts [format "clock gate balance: %s mean %.3f ns, clock pin slew %.3f ns" [$gate getName] \
+            [mean_arrival $pins] [get_property [get_pins "[$gate getName]/CLK"] slew_max_rise]]
+  }
+  puts [format "clock gate balance: %d delay cells before %d gates, free registers' mean %.3f ns" \
+          $inserted [expr {[llength $gates] / 2}] $target]
+}
+
 # Flops that a bank output reaches through buffers, as odb instances
 proc capture_flops {net} {
   set found {}
@@ -234,6 +318,51 @@ proc buffer_trunk {port step} {
   puts [format "clock trunk %s: %.0f um to its loads, %d repeaters" $port $length $repeaters]
 }
 
+# Registers that share a net with tree buffers
+# The tree builder leaves a few registers on a branch net above the leaves, beside the
+# leaf buffers it drives, and they arrive about one buffer delay early. The registers of
+# each such net get a leaf buffer of their own at their centre. A leaf that drives its
+# registers and one repeater for a far group is left alone.
+proc buffer_skipped_registers {clock} {
+  set groups {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set buffers 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [regexp {__clkbuf_} [[[$load getInst] getMaster] getName]]} {
+        incr buffers
+      }
+    }
+    if {$buffers >= 2} {
+      set box [$iterm getBBox]
+      dict lappend groups [$net getName] [list $pin [$box xCenter] [$box yCenter]]
+    }
+  }
+  set count 0
+  dict for {net members} $groups {
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach member $members {
+      lassign $member pin px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+      lappend pins $pin
+    }
+    set location [list [expr {$x / [llength $members] / $::dbu}] [expr {$y / [llength $members] / $::dbu}]]
+    set name clock_leaf_buffer_$count
+    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $location \
+      -buffer_name $name -net_name ${name}_net
+    incr count
+  }
+  estimate_parasitics -placement
+  puts "clock leaves: $count buffers before $clock registers that skipped the leaf level"
+}
+
 # Clock pins over the slew limit
 # A few leaf clusters end far from their buffer, and the line-buffer banks' write clock
 # pins share leaves across columns. The slow register pins of a leaf get one buffer at
@@ -287,8 +416,9 @@ switch -- $step {
     # clk reaches about 4,700 flops, 24 clock gates and the ten banks' clock pins, over a
     # band 3.6 mm wide. Leaf clusters of 12 flops within 40 um keep each leaf net under
     # about 50 fF, so a clkbuf_8 gives the clock pins about 100 ps of slew at the typical
-    # corner against sign-off's 150 ps. Long tree wires are buffered and the gated
-    # branches balanced inside the tree builder, so that its latency balancing sees both.
+    # corner against sign-off's 150 ps. Long tree wires are buffered inside the tree
+    # builder, so that its latency balancing sees them. It balances only the levels of
+    # the gated branches, and their latency is matched after the tree.
     # The trees carry no non-default rule, which the repair after them trips over.
     repair_clock_inverters
     clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
@@ -318,11 +448,16 @@ switch -- $step {
     estimate_parasitics -placement
     report_tree_spread "ports"
 
+    # Leaves and gated branches
+    buffer_skipped_registers clk
+    buffer_slow_clock_pins 0.2 registers
+    report_tree_spread "slew"
+    balance_gated_branches
+    report_tree_spread "gates"
+
     # Bank read clocks
     # The half-cycle read loses any time by which the bank clock lags its capture flops.
     # The tree builder puts the banks on the gates' tree, up to 1.1 ns behind them.
-    buffer_slow_clock_pins 0.2 registers
-    report_tree_spread "slew"
     hang_banks_on_capture_tree
     estimate_parasitics -placement
     buffer_slow_clock_pins 0.2 banks
