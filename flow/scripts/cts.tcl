@@ -76,8 +76,9 @@ proc gated_clock_pins {gate} {
 # Gated branches against the free registers
 # The tree builder balances levels across the clock gates but not their latency, and
 # the gated registers come out up to 0.9 ns ahead of the free ones. Delay cells before
-# each early gate's clock pin bring its registers' mean arrival to within about half a
-# cell delay of the free registers' mean. The gate's enable then gains that time.
+# each early gate's clock pin bring its registers' mean arrival up to the free
+# registers' mean and at most about 0.1 ns past it, because a late gated branch loses
+# hold on the paths into it. The gate's enable gains the same time.
 proc balance_gated_branches {} {
   set gated {}
   set gates {}
@@ -102,13 +103,13 @@ proc balance_gated_branches {} {
   set target [mean_arrival $free]
 
   set inserted 0
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 6} {incr round} {
     set changed 0
     foreach {gate pins} $gates {
       set shortfall [expr {$target - [mean_arrival $pins]}]
       set cell ""
       foreach {candidate delay} {sky130_fd_sc_hd__clkdlybuf4s50_2 0.80 sky130_fd_sc_hd__clkbuf_4 0.25} {
-        if {$shortfall >= $delay / 2 + 0.1} {
+        if {$delay <= $shortfall + 0.1} {
           set cell $candidate
           break
         }
