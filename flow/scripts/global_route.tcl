@@ -28,14 +28,30 @@ global_route -congestion_report_file $out_dir/6_1_grt_congestion.rpt -verbose
 # The incremental router stopped inside repair_timing with an edge usage of 65535
 # (GRT-0229), so the repairs see the first route's parasitics, with placement estimates
 # on the nets they change, and the whole block is routed again after them.
+# Nets that cross a bank are routed around it, up to twice their placed length and on
+# met1 and met2, and in run pass5 they left 918 pins over the 0.5 ns slew limit after
+# extraction. The repair here sees those detours, with a 30% slew margin. A second round
+# on the rerouted block catches the nets that the first one moved. Its repair_design
+# alone strung clkbuf_1 repeaters along a critical wire (-0.188 ns in a trial), so
+# timing repair follows it too.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 detailed_placement
 separate_npc_pairs
 check_legal_placement
 global_route -congestion_report_file $out_dir/6_1_grt_congestion_repair.rpt -verbose
+
+# Second round
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
+detailed_placement
+separate_npc_pairs
+check_legal_placement
+global_route -congestion_report_file $out_dir/6_1_grt_congestion_repair2.rpt -verbose
 
 # Antennas
 # The bank pins carry the gate area that the platform's copy of the SRAM view adds.
