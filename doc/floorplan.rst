@@ -351,11 +351,21 @@ The tree is built in the clock tree stage as follows. The tree builder makes
 the H-tree over the flops with leaf clusters of up to 12 flops within 40 um on
 ``clkbuf_8`` and ``clkbuf_16``, which keeps each leaf net near 50 fF and the
 clock pins near 100 ps of slew at the typical corner against sign-off's
-150 ps. It balances the clock gates' branches against the free ones itself
-(level balancing) and buffers long tree wires before it balances latency, so
-that both count. A ``clkbuf_16`` beside each clock pin then drives a trunk to
-the tree's root with a repeater every 400 um, which adds the same delay to
-every sink.
+150 ps. It buffers long tree wires before it balances latency, so that they
+count. A ``clkbuf_16`` beside each clock pin then drives a trunk to the
+tree's root with a repeater every 400 um, which adds the same delay to every
+sink.
+
+The tree builder balances the clock gates' branches against the free ones by
+their number of levels only, and the gated registers came out 0.6 to 0.9 ns
+ahead of the free ones (1.17 ns of skew in run pass5). The flow therefore
+measures each gate's registers after the tree and puts delay cells
+(``clkdlybuf4s50_2`` or ``clkbuf_4``) before the gate's clock pin until their
+mean arrival reaches the free registers' mean, stopping at most about 0.1 ns
+past it, because a late gated branch loses hold on the paths into it. The
+gate's enable gains the same time. The builder also leaves a few registers on
+a branch net beside the leaf buffers it drives, where they skip a level and
+arrive about 0.25 ns early. Those registers get a leaf buffer of their own.
 
 The flow then adds buffers where the tree leaves a clock pin slow: one at the
 centre of the slow flops of a leaf, and one halfway along the wire of each
