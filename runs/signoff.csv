@@ -2,19 +2,19 @@ name,figure,value
 curacao_dfc,bench_blob_interval_cycles,48
 curacao_dfc,bench_blobs_dropped,0
 curacao_dfc,bench_latency_cycles,94
-curacao_dfc,cell_area_um2,434135
+curacao_dfc,cell_area_um2,488257
 curacao_dfc,core_area_um2,6.60723e+06
 curacao_dfc,die_area_um2,6.72557e+06
-curacao_dfc,excepted_endpoints,268
+curacao_dfc,excepted_endpoints,266
 curacao_dfc,exceptions,14
-curacao_dfc,hold_slack_ns,0.078221
+curacao_dfc,hold_slack_ns,0.056669
 curacao_dfc,max_delays_ns,52.5
 curacao_dfc,period_ns,12.5
-curacao_dfc,power_mw,133.233
-curacao_dfc,setup_slack_ns,0.125945
+curacao_dfc,power_mw,133.87
+curacao_dfc,setup_slack_ns,0.136341
 curacao_dfc,synth_cells,39440
-curacao_dfc,timed_endpoints,21163
-curacao_dfc,wire_length_um,2.8695e+06
+curacao_dfc,timed_endpoints,21178
+curacao_dfc,wire_length_um,2.89932e+06
 curacao_dfc_ihp,bench_blob_interval_cycles,48
 curacao_dfc_ihp,bench_blobs_dropped,0
 curacao_dfc_ihp,bench_latency_cycles,94
