@@ -8,8 +8,8 @@ joins the ring on its north edge and takes clock, resets and scan on its south
 edge. The ports and the ring protocol are specified in the Curacao-DFC
 interface, and the physical plan in the Curacao-DFC floorplan.
 
-The figures below come from run ``pass5`` (Curacao-DFC run records, run
-pass5), the closing run, unless a sentence names another run. Its sign-off
+The figures below come from run ``pass7`` (Curacao-DFC run records, run
+pass7), the release run, unless a sentence names another run. Its sign-off
 verdict and the items still open are in the README.
 
 Hand-off views
@@ -72,8 +72,8 @@ used a placed database with its clock tree, before routing.
 Hand-off checks on the final database
 -------------------------------------
 
-``make handoff`` ran on the final database of run ``pass5`` (Curacao-DFC run
-records, run pass5) and every check passed.
+``make handoff`` ran on the final database of run ``pass7`` (Curacao-DFC run
+records, run pass7) and every check passed.
 
 .. list-table::
    :header-rows: 1
@@ -83,26 +83,25 @@ records, run pass5) and every check passed.
      - Result
    * - abstract
      - PASS. 70 pins west, 66 east, 20 north, 20 south, each on its edge and
-       layer. 34 met5 straps and 201 met4 shapes per supply net. Note for the
-       ``VGND`` strap at y 1,806.30 um.
+       layer. 34 met5 straps and 201 met4 shapes per supply net.
    * - layout
      - PASS. The GDS spans the outline, holds the ten banks, and every met4
        and met5 supply pin of the abstract is a shape of its net (201 met4
        and 34 met5 shapes per net, all alike).
    * - model, ss_100C_1v60
      - PASS. Nominal slack within 20 ps of the flat timing on every port
-       (worst 18 ps, ``ring_in_*`` setup), and within 5 ps derated on the
+       (worst 17 ps, ``ring_in_*`` setup), and within 5 ps derated on the
        outputs.
    * - model, ff_n40C_1v95
      - PASS. Within 20 ps nominal on every port and within 5 ps derated on
        the outputs.
 
-The mean register arrival was 4.232 ns for ``clk`` and 4.125 ns for
-``ring_clk`` at ss_100C_1v60, and 1.600 and 1.544 ns at ff_n40C_1v95. With
+The mean register arrival was 4.384 ns for ``clk`` and 4.423 ns for
+``ring_clk`` at ss_100C_1v60, and 1.655 and 1.650 ns at ff_n40C_1v95. With
 the SDC's derates the model is optimistic at the inputs by the margins below,
 which the chip must keep on those ports.
 
-.. list-table:: Derated input slack, model less flat, worst per group (run pass5)
+.. list-table:: Derated input slack, model less flat, worst per group (run pass7)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -112,25 +111,25 @@ which the chip must keep on those ports.
      - Setup, ff
      - Hold, ff
    * - ``pix_*`` inputs
-     - 0.431 ns
-     - 0.311 ns
-     - 0.166 ns
-     - 0.115 ns
+     - 0.443 ns
+     - 0.313 ns
+     - 0.167 ns
+     - 0.116 ns
    * - ``desc_*`` inputs
-     - 0.340 ns
-     - 0.317 ns
+     - 0.344 ns
+     - 0.314 ns
      - 0.121 ns
-     - 0.121 ns
+     - 0.120 ns
    * - ``res_ready``
-     - 0.237 ns
-     - 0.275 ns
-     - 0.087 ns
-     - 0.104 ns
+     - 0.234 ns
+     - 0.261 ns
+     - 0.086 ns
+     - 0.098 ns
    * - ``ring_in_*``
-     - 0.434 ns
-     - 0.298 ns
-     - 0.152 ns
-     - 0.110 ns
+     - 0.439 ns
+     - 0.313 ns
+     - 0.154 ns
+     - 0.115 ns
 
 Outline and pins
 ----------------
@@ -192,7 +191,7 @@ The block has one 1.8 V domain on the nets ``VPWR`` and ``VGND``. The banks'
    * - met5
      - horizontal
      - 34 straps per net, 1.6 um wide, x 10.12 to 3,657.46 um, each net
-       every 54.4 um, ``VPWR`` from y 23.68 um and ``VGND`` 5.0 um above it
+       every 54.4 um, ``VPWR`` from y 18.24 um and ``VGND`` 5.0 um above it
    * - met4
      - vertical
      - pairs 1.6 um wide every 51.55 um from x 25.34 um (``VGND`` 5.0 um east
@@ -204,21 +203,18 @@ The block has one 1.8 V domain on the nets ``VPWR`` and ``VGND``. The banks'
 
 Both layers are pins in the abstract. The chip's met5 grid meets the block in
 one of two ways. Where it keeps the block's pitch and offset (54.4 um, first
-``VPWR`` strap 23.68 um above the block's lower edge), its straps lie on the
+``VPWR`` strap 18.24 um above the block's lower edge), its straps lie on the
 block's met5 pins and join them without a via. A chip grid at another offset
 must keep its met5 off the block's straps and drops via4 onto the block's met4
 pins instead.
 
-Note that the top ``VGND`` strap is off the pitch. The grid generator pulled
-it inside the core to y 1,806.30 um, where the pitch would put it at
-1,823.88 um. A chip strap on the regular pitch there lies over no block metal
-and must be left unconnected or omitted, and the chip leaves the block's strap
-at 1,806.30 um clear. The abstract check prints this strap as a note.
+All 34 pairs keep the pitch, and the top ``VGND`` strap is centred at
+y 1,819.24 um, inside the core.
 
 The block takes 3% of the supply per rail (54 mV at 1.8 V) of static IR drop,
 measured from its met5 straps, with each bank taken at 6 mW (estimate).
-Sign-off's IR check passed against that limit at run pass5, at 133.2 mW on
-the sustained workload (about 74 mA per rail). Drops of the chip's grid and
+Sign-off's IR check passed against that limit at run pass7 (0.25%, 4.5 mV),
+at 133.9 mW on the sustained workload (about 74 mA per rail). Drops of the chip's grid and
 the block's add. If the chip holds the whole path from its pads to 5% of the
 supply, which is sign-off's default limit, its own grid may drop at most 2%
 (36 mV) between the pads and the block's straps while it carries the block's
@@ -234,11 +230,11 @@ inside the block, through two-flop synchronizers. In scan shift both run at
 20 MHz in phase from the tester.
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pins. At run pass5 the ``clk`` registers were reached
-3.57 to 4.74 ns after the ``clk`` pin at ss_100C_1v60 without derates, a skew
-of 1.17 ns, and the ``ring_clk`` registers 4.02 to 4.04 ns after theirs
+not from the clock pins. At run pass7 the ``clk`` registers were reached
+3.98 to 4.68 ns after the ``clk`` pin at ss_100C_1v60 without derates, a skew
+of 0.70 ns, and the ``ring_clk`` registers 4.27 to 4.28 ns after theirs
 (``make check-clock-tree``). The mean arrivals with the SDC's derates were
-4.232 and 4.125 ns, and 1.600 and 1.544 ns at ff_n40C_1v95. The chip must clock
+4.384 and 4.423 ns, and 1.655 and 1.650 ns at ff_n40C_1v95. The chip must clock
 its registers on these paths at the block's mean arrival, or give up the
 difference from its budget. The timing models carry each clock's insertion
 delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which a
@@ -282,8 +278,9 @@ chip clock tree can balance against.
 The budget of a stream applies to both directions, so ``pix_ready`` also has
 7.1 ns inside the block, and ``res_ready`` arrives 6.8 ns into the cycle.
 The minimum port delays are 0 ns. The registers at the ports lie within
-sign-off's 0.5 ns of the mean arrival at every corner in run pass5, so the
-budgets hold as written. The ring passes each byte through one register, so
+sign-off's 0.5 ns of the mean arrival at every corner in run pass7 (at most
+0.361 ns), so the budgets hold as written. The ring passes each byte through
+one register, so
 between two blocks the ring path is a flop, the chip's wire and a flop, and
 the chip must time it for hold against the ``ring_clk`` skew between
 neighbouring blocks.
@@ -386,7 +383,7 @@ Scan
 ----
 
 Full scan uses eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``,
-stitched after placement. At run pass5 seven chains held 584 flops and one
+stitched after placement. At run pass7 seven chains held 584 flops and one
 held 583, and chain 7 starts with the ``ring_clk`` flops followed by one lockup
 latch. ``scan_en`` high shifts the chains and opens every clock gate.
 ``test_mode`` high bypasses the reset synchronizers, so the reset ports drive
@@ -398,10 +395,10 @@ and ``scan_out`` is tied low in the RTL and the synthesized netlist.
 Power
 -----
 
-Sign-off's power check gave 133.2 mW at run pass5, with the
+Sign-off's power check gave 133.9 mW at run pass7, with the
 activity of the sustained workload (one blob every 48 cycles at full line
 rate) and each bank at 6 mW. The bank share, 60 mW, is the locked estimate,
-so the total is an estimate too. Four blocks take about 0.50 W.
+so the total is an estimate too. Four blocks take about 0.54 W.
 
 IHP reference
 -------------
@@ -412,8 +409,7 @@ for the eight line-buffer banks (port A writes, port B reads),
 ``RM_IHPSG13_1P_512x32_c2_bm_bist`` for the two tree banks and
 ``sg13g2_slgcp_1`` for the clock gates. It meets 80 MHz at
 ``slow_1p08V_125C`` in post-synthesis timing with the same port budgets
-(worst setup slack +4.523 ns from ``make sta-ihp`` on the netlist of commit
-``0a33a85``).
+(worst setup slack +4.856 ns from ``make sta-ihp`` in run pass7).
 
 Estimates
 ---------

@@ -132,6 +132,16 @@ not reached.
      - 1 (npc.2)
      - 434,135 cells
      - run pass5
+   * - pass7
+     - 6282717
+     - clean ``make signoff``, release 1.0
+     - +0.136 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.057
+     - 0
+     - 0
+     - 488,260 cells
+     - run pass7
 
 Run ``function`` is sign-off's own check of the RTL at ``95c3495``
 (``signoff run signoff/curacao_dfc.toml --only lock,design,bench,mutants,coverage``):

@@ -9,59 +9,57 @@ The block is placed and routed on sky130hd at 80 MHz with our own Yosys and
 OpenROAD flow, and synthesized on IHP SG13G2 as the reference. It is built
 with 8 pixels per cycle in the feature datapath.
 
-![Routed block](runs/final_pass5.png)
+![Routed block](runs/final_pass7.png)
 
-The picture shows run `pass5` (commit `270b074`): ten banks in two rows of
-five, the line-buffer pairs in columns 0 to 3, the tree banks in column 4, and
-the logic in the band between the rows.
+The picture shows run `pass7`, the release run (commit `6282717`): ten banks
+in two rows of five, the line-buffer pairs in columns 0 to 3, the tree banks
+in column 4, and the logic in the band between the rows.
 
 ## Targets and results
 
-The block is **not signed off**. The closing run `pass5` ends in **SIGNOFF
-OPEN**: 27 of sign-off's checks pass on the sky130 level, among them slack
-(setup and hold in both modes at every corner), clocks, DRC's other rules,
-LVS, antennas, routing, grid, IR drop, power, gate-level simulation,
-equivalence, rtl, crossings, bench, coverage, mutants and record, and two stay
-open on their pending rows: one npc.2 marker in DRC and 918 pins over the
-slew limit at ss. The IHP level ends in SIGNOFF OPEN with 7
-checks passing (design, size, bench, coverage, mutants, goals, record) and
-every bench run passing on its netlist; its layout checks stand as rows that
-start with `tool:`, since the reference has no layout.
+Release 1.0 is **not signed off**. Its clean run `pass7` ends in **SIGNOFF
+OPEN**: 28 of sign-off's checks pass on the sky130 level, among them slack
+(setup and hold in both modes at every corner), clocks, DRC, LVS, antennas,
+routing, grid, IR drop, power, gate-level simulation, equivalence, rtl,
+crossings, bench, coverage, mutants and record. One stays open on its pending
+row: 50 pins over the slew limit at ss and one at tt. The IHP level ends in
+SIGNOFF OPEN with 7 checks passing (design, size, bench, coverage, mutants,
+goals, record) and every bench run passing on its netlist. Its layout checks
+stand as rows that start with `tool:`, since the reference has no layout.
 
 The block is flat, so sign-off's timing is its flat timing. Each figure below
-names the run that made it (records in `runs/`). Run `pass5` is `make
-signoff` from a clean clone of `8ad787a`, brought up to `6fc3538` while it
-ran; its record says which stage ran on which commit. Its figures are those of
-commit `6fc3538`, whose later commits change only documents and the own-check
-target.
+names the run that made it (records in `runs/`). Run `pass7` is `make gds
+synth-ihp` on a clean clone of `fe4f254`, then `make signoff` on `6282717`
+in the same clone, where no stage was redone (`runs/11_pass7.rst`). Its
+figures are those of commit `6282717`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate | 1 blob per 48 cycles | 48 cycles | sign-off bench, `pass5` |
-| Blobs dropped at that rate | 0 | 0 | sign-off bench, `pass5` |
-| Descriptor-to-result latency | at most 96 cycles | 94 cycles | sign-off bench, `pass5` |
-| Mutants caught (sky130 level) | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, `pass5` |
-| Mutants caught (IHP level) | 85% | 27 of 30, 19 of 20 | sign-off mutants on the IHP level, `pass5` |
-| Coverage | 90% of lines and branches | 100% of lines, 429 of 430 branches | sign-off coverage, `pass5` |
-| Size | about 36,000 cells | 39,440 cells from synthesis | sign-off size, `pass5` |
-| Core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns met | +0.126 ns | sign-off slack, `pass5` |
-| Hold, worst over the corners (func) | met | +0.078 ns | sign-off slack, `pass5` |
-| Scan shift (20 MHz), setup and hold | met | met at every corner | sign-off slack, `pass5` |
-| Port registers against the mean clock arrival | 0.5 ns | within it at every corner | sign-off clocks, `pass5` |
-| Clock pin slew at tt | 150 ps | within it | sign-off clocks, `pass5` |
-| Slew at ss | 0.5 ns | **918 pins over** (worst 0.861 ns), 1 at tt | sign-off electrical, `pass5` |
-| Static IR drop | 3% per rail | passes | sign-off ir, `pass5` |
-| Power at the workload | (no limit) | 133.2 mW | sign-off power, `pass5` |
-| DRC, LVS, antennas, routing | clean | **1 npc.2 marker** in DRC; LVS 10 of 10, antennas and routing clean | sign-off, `pass5` |
-| Register names against the RTL | every register matched | every register matched | sign-off rtl, `pass5` |
-| Outline | frozen 3,667.58 x 1,833.79 um | as frozen, 48.01% at the floorplan | `make check-utilization`, `pass5` |
-| Clock tree (floorplan, Clocking) | `clk` skew 1.0 ns, banks ahead of their capture flops | **`clk` skew 1.17 ns** (3.57 to 4.74 ns at ss); banks ahead by at least 0.165 ns | `make check-clock-tree`, `pass5` |
-| Scan chains | 8, equal within one flop | 584 x 7, 583 x 1, all shift | `make check-scan`, `pass5` |
-| Four-state reset run | no control output unknown | none unknown, from each of 16 power-up states of the reset synchronizer | `make check-xprop`, `pass5` |
-| Hand-off views | each checked | LEF, GDS and both timing models pass their checks | `make handoff`, `pass5` |
-| IHP reference at slow_1p08V_125C | meets 12.5 ns after synthesis | +4.856 ns | `make sta-ihp`, `pass5` |
-| IHP reference hold at fast_1p32V_m40C | reported | -0.242 ns (no hold repair before placement) | `make sta-ihp`, `pass5` |
-| IHP netlist runs the testbench | every run passes | all 12 bench runs on the netlist | sign-off gatesim on the IHP level, `pass5` |
+| Sustained rate | 1 blob per 48 cycles | 48 cycles | sign-off bench, `pass7` |
+| Blobs dropped at that rate | 0 | 0 | sign-off bench, `pass7` |
+| Descriptor-to-result latency | at most 96 cycles | 94 cycles | sign-off bench, `pass7` |
+| Mutants caught (sky130 level) | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, `pass7` |
+| Mutants caught (IHP level) | 85% | 27 of 30, 19 of 20 | sign-off mutants on the IHP level, `pass7` |
+| Coverage | 90% of lines and branches | 100% of lines, 429 of 430 branches | sign-off coverage, `pass7` |
+| Size | about 36,000 cells | 39,440 cells from synthesis | sign-off size, `pass7` |
+| Core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns met | +0.136 ns | sign-off slack, `pass7` |
+| Hold, worst over the corners (func) | met | +0.057 ns | sign-off slack, `pass7` |
+| Scan shift (20 MHz), setup and hold | met | met at every corner | sign-off slack, `pass7` |
+| Port registers against the mean clock arrival | 0.5 ns | within it at every corner | sign-off clocks, `pass7` |
+| Clock pin slew at tt | 150 ps | within it | sign-off clocks, `pass7` |
+| Slew at ss | 0.5 ns | **50 pins over** (worst 0.785 ns at `scan_out[7]`), 1 at tt | sign-off electrical, `pass7` |
+| Static IR drop | 3% per rail | passes (0.25%, 4.5 mV) | sign-off ir, `pass7` |
+| Power at the workload | (no limit) | 133.9 mW | sign-off power, `pass7` |
+| DRC, LVS, antennas, routing | clean | clean; LVS 10 of 10, antennas and routing clean | sign-off, `pass7` |
+| Register names against the RTL | every register matched | every register matched | sign-off rtl, `pass7` |
+| Outline | frozen 3,667.58 x 1,833.79 um | as frozen, 48.01% at the floorplan, 51.38% after routing | `make check-utilization`, `pass7` |
+| Clock tree (floorplan, Clocking) | `clk` skew 1.0 ns, banks ahead of their capture flops | `clk` skew 0.70 ns (3.98 to 4.68 ns at ss); banks ahead by at least 0.254 ns | `make check-clock-tree`, `pass7` |
+| Scan chains | 8, equal within one flop | 584 x 7, 583 x 1, all shift | `make check-scan`, `pass7` |
+| Four-state reset run | no control output unknown | none unknown, from each of 16 power-up states of the reset synchronizer | `make check-xprop`, `pass7` |
+| Hand-off views | each checked | LEF, GDS and both timing models pass their checks | `make handoff`, `pass7` |
+| IHP reference at slow_1p08V_125C | meets 12.5 ns after synthesis | +4.856 ns | `make sta-ihp`, `pass7` |
+| IHP reference hold at fast_1p32V_m40C | reported | -0.242 ns (no hold repair before placement) | `make sta-ihp`, `pass7` |
+| IHP netlist runs the testbench | every run passes | all 12 bench runs on the netlist | sign-off gatesim on the IHP level, `pass7` |
 
 Figures in bold miss their limit; `signoff/pending` holds each with its cause.
 
@@ -82,59 +80,65 @@ utilization now follows the netlist:
 | Die | 3,667.58 | 1,833.79 | 6,725,571.5 |
 | Core | 3,647.34 | 1,811.52 | 6,607,229.4 |
 
-Utilization at the floorplan is 48.01% in run `pass5` (instances, banks and
+Utilization at the floorplan is 48.01% in run `pass7` (instances, banks and
 taps over the core; `make check-utilization`).
 
 ## Closed and open
 
-Closed in this revision, each with its figure in run `pass5`:
+Closed in this revision, each with its figure in run `pass7`:
 
-- Setup at ss: the writer's hold decision from registers, wire estimates
-  raised to what extraction finds (`runs/09_estimates.rst`), and repairs with
-  a 0.1 ns margin. Setup and hold are met in both modes at every corner.
-- Clock trees: the tree builder balances the gated branches and buffers long
-  wires, a repeated trunk runs from each clock pin, bank read clocks have
-  buffers of their own above their capture flops, and slow leaves get
-  buffers. Port registers and clock pin slew meet sign-off.
-- Hold in the functional mode and in shift: met, with a shift-mode hold
-  repair in a session of its own after the tree.
-- Register names: synthesis maps register arrays word by word, so sign-off's
-  `rtl` check matches every register.
-- The four-state reset run starts from each power-up state of the core reset
-  synchronizer, whose first flop has no reset by design.
-- Mutants: new bench scenarios catch the write-select stop and the clock
-  gates' test enable; both levels meet their bars.
-- The ECO stage keeps routed wires (incremental global route, only changed
-  nets rerouted), extracts its result and keeps it only when no figure gets
-  worse. In run `pass5` its check rejected it (below).
-- CI: 14 minutes on a clean clone, with placement not timing-driven.
-- Hand-off: `make handoff` writes and checks the abstract, the GDS, the timing
-  models at both corners, netlist, parasitics and constraints; the
-  integration notes give the figures.
-- Four blocks on one ring (`make ring-chain`) and every bench run on the IHP
-  netlist pass.
+- DRC: legalization parts abutting cell pairs whose NPC would break npc.2,
+  from a table of the library's side profiles. DRC is clean.
+- Clock tree: delay cells before the clock gates bring the gated branches to
+  the free registers' mean arrival, and registers that skipped a leaf get a
+  buffer. `clk` skew 1.17 -> 0.70 ns, within the floorplan's 1.0 ns.
+- Power grid: every met5 strap sits on the 54.4 um pitch that the chip's grid
+  shares (`VPWR` from y 18.24 um).
+- Release 1.0 (below).
+
+Earlier revisions closed setup and hold in both modes (run `pass5`), the
+port registers and clock pin slew, the register names against the RTL, the
+four-state reset run, the mutant bars, the hand-off views and their checks,
+four blocks on one ring, and CI.
 
 Open:
 
-- Slew: 918 pins over 0.5 ns at ss on long nets. The ECO fixed all but 464
-  of them, but its reroute cost 0.19 ns of setup and broke 15 capacitance
-  limits, so its check rejected the result and the final stage took the
-  routed database. A trial that repairs at global route with 20% margins
-  left 123 pins with setup at +0.020 ns (`runs/10_pass5.rst`); it is the
-  change for the next run.
-- DRC: one npc.2 marker where an `o21ai_0` abuts an `and2_0`; legalisation
-  pads only `conb_1`.
-- Own clock-tree check: `clk` skew 1.17 ns against the floorplan's 1.0 ns.
+- Slew: 50 pins over 0.5 ns at ss and one at tt, down from 918 in run
+  `pass5`. Repair at global route now sees the detours of nets that cross a
+  bank, with a 30% margin and a second round on the rerouted block, each
+  followed by timing repair, and setup stays at +0.136 ns. The 50 pins sit on
+  wire repeaters whose nets still detour around a bank, on three `scan_out`
+  port wires of 1.27 mm, on a clock-tree delay net of 2.4 mm and on a few
+  high-fanout nets. The ECO's repair was rejected by its own check again
+  (setup 0.136 -> -0.045 ns, slew 50 -> 79). The port wires and the clock net
+  need buffering at the port and in the tree.
+- The slew repair at global route resized 10,169 cells: cell area rose 12%
+  (434,135 -> 488,260 um2), and the stage takes half an hour.
+- The ECO's new wires come out heavier than their estimates, so it has not
+  improved a routed block yet.
 - The logic still packs into one knot east of the band's centre
-  (`runs/congestion_pass5.png`); placing the units along the data flow was
+  (`runs/congestion_pass7.png`); placing the units along the data flow was
   not tried.
-- The top VGND met5 strap lies at y 1,806.30 um, off the 54.4 um pitch that
-  the chip's grid shares (the hand-off LEF check notes it).
 - The IHP level has no layout, so sign-off's layout and timing checks cannot
   run there (rows starting `tool:` in `signoff/pending`, with the stand-ins
-  named). Its hold at the fast corner is -0.242 ns without any hold repair.
-- Release 1.0 is not made: the closing run is not SIGNOFF PASS, and a second
-  clean `make signoff` on a release commit has not run.
+  named; tried again with sign-off 1.6d, unchanged). Its hold at the fast
+  corner is -0.242 ns without any hold repair.
+
+## Release 1.0
+
+Release 1.0 is commit `6282717`. It holds the RTL and testbench of
+Curacao-DFC, the constraints of both kits and modes, the sky130hd flow from
+synthesis to GDS with its ECO and hand-off views, the IHP SG13G2 reference
+synthesis, the sign-off configuration and the project's own checks. Its clean
+`make signoff` (run `pass7`) gave SIGNOFF OPEN on both levels, and the
+figures above are that run's. The rows still in `signoff/pending`:
+
+| Row | Reason |
+|---|---|
+| `curacao_dfc:electrical` | 50 pins over the 0.5 ns slew limit at ss and one at tt (above) |
+| `curacao_dfc_ihp:gatesim:final/build` | the IHP reference has no routed database; every bench run passes on its synthesized netlist |
+| `curacao_dfc_ihp:` equiv, rtl, structure, crossings, slack, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, placement, macros, grid, routing, antenna, power, ir, drc, lvs | `tool:` each check needs a routed database, and the IHP reference is synthesis only, as the requirements ask; the stand-ins are `make sta-ihp` and `make early` |
+| `ihp_hold` | -0.242 ns at fast_1p32V_m40C on 487 endpoints of the synthesized netlist, which has ideal clocks and no hold repair |
 
 ## Building and testing
 
@@ -147,17 +151,17 @@ beside the flow through placement, then the floorplan check, the IHP timing
 script and `signoff run --early` on both levels, and ends with a line
 `ci: N passed, N failed`. CI places without timing-driven net weights
 (`PLACE_TIMING_DRIVEN=0`), which only the full flow needs: global placement
-then takes one minute instead of ten. On a clean clone of commit `e36c06b`
-with `THREADS=4`, on a machine that was also running the sign-off command,
-`.ci/run` passed 6 of 6 steps in 13 minutes 46 seconds.
+then takes one minute instead of ten. On a clean clone of commit `8fb8fd8`
+with `THREADS=4` and an empty `HOME`, on a machine that was also running a
+place-and-route run, `.ci/run` passed 6 of 6 steps in 13 minutes 10 seconds.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis,
 floorplan, power grid, placement with scan, clock trees, global and detailed
 routing, the ECO on extracted parasitics and its check, filler and
 streaming), runs the sign-off command on both levels and then the own checks
 (`make check-own`: scan shift through every chain, four-state reset
-simulation, outline, clock tree, targets). It takes about two and a half hours
-at 8 threads. `make handoff` writes the integration views under
+simulation, outline, clock tree, targets). It took 2 hours 10 minutes at 8
+threads in run `pass7`. `make handoff` writes the integration views under
 `build/curacao_dfc/handoff/` and checks each one (see the integration notes).
 `make ring-chain` runs four blocks on one ring at RTL. `make
 compare-parasitics` times the worst routed paths on the extraction and on
