@@ -99,7 +99,10 @@ extraction, on 22 nets: wire repeaters whose nets still detour around a bank
 
 As in ``pass5``, the ECO's new wires come out heavier than their estimates.
 The clock delay net and the scan-out wires need buffering in the tree and at
-the port, not in the ECO.
+the port, not in the ECO. The repeater that drives ``scan_out[7]`` stands at
+(2,198, 547) um, in the band, and the pin at (1,483, 0) on the south edge,
+with the lower row of banks between them, so the chains' last flops or a
+repeater at each ``scan_out`` pin are the places to fix.
 
 npc.2
 -----
@@ -221,6 +224,6 @@ met4 shapes, the GDS against the abstract, and both timing models within
 ``ring_in_*`` setup). ``make sta-ihp`` gave setup +4.856 ns at
 slow_1p08V_125C and hold -0.242 ns at fast_1p32V_m40C (reported only).
 
-Not run in this record: the four-block ring bench (``make ring-chain``),
-which exercises RTL that is unchanged since it last passed, and CI, which ran
-on ``8fb8fd8`` (6 of 6 passed in 13 minutes 10 seconds at 4 threads).
+``make ring-chain`` (four blocks on one ring, RTL) passed in the same clone.
+CI ran on a clean clone of ``8fb8fd8``, whose flow inputs are those of this
+run, and passed 6 of 6 steps in 13 minutes 10 seconds at 4 threads.
