@@ -292,6 +292,7 @@ check-floorplan: $(OUT)/4_place.odb
 	  $(OPENROAD) $(SCRIPTS)/check_floorplan.tcl 2>&1 | tee $(OUT)/check_floorplan.log
 
 early: $(OUT)/4_place.odb $(IHP_OUT)/1_synth.v
+	@mkdir -p $(BUILD)/signoff
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(OUT)/4_place.odb --out $(BUILD)/signoff/$(TOP).early
 	signoff run signoff/$(TOP)_ihp.toml -j $(THREADS) --early $(IHP_OUT)/1_synth.v --out $(BUILD)/signoff/$(TOP)_ihp.early
 
@@ -300,12 +301,19 @@ ci:
 	THREADS=$(THREADS) bash $(SCRIPTS)/ci.sh
 
 # Sign-off: every level from a clean checkout to GDS, the command, then the own checks
+# Both levels and the own checks run whatever the first verdict, and the target fails if
+# any of them failed.
 include flow/checks/checks.mk
 
 signoff: $(OUT)/6_final.gds $(IHP_OUT)/1_synth.v
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log
-	signoff run signoff/$(TOP)_ihp.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_ihp | tee $(BUILD)/signoff/$(TOP)_ihp.log
-	$(MAKE) check-own
+	@mkdir -p $(BUILD)/signoff
+	status=0; \
+	for level in $(TOP) $(TOP)_ihp; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level \
+	    | tee $(BUILD)/signoff/$$level.log || status=1; \
+	done; \
+	$(MAKE) check-own || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT) $(IHP_OUT) $(PLATFORM) $(STAMPS) $(BUILD)/signoff/$(TOP).early $(BUILD)/signoff/$(TOP)_ihp.early

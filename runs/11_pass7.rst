@@ -8,6 +8,14 @@ CI tool list, the pending list and the recorded figures. ``make gds
 synth-ihp`` on ``6282717`` rebuilt nothing, because no stage input had
 changed, and ``make signoff THREADS=8`` ran there. ``6282717`` is release 1.0.
 
+The sign-off part of this run was not clean. The clone already held
+``build/signoff`` from the ``--record`` runs that wrote the recorded figures,
+and the ``signoff`` target created no folder before its ``tee``. On a clean
+checkout of release 1.0, ``make signoff`` builds the block to GDS, then stops
+with ``tee: build/signoff/curacao_dfc.log: No such file or directory``, and
+neither the IHP level nor ``make check-own`` runs. The target now creates the
+folder, and runs both levels and the own checks whatever the first verdict.
+
 It carries four changes against run ``pass5``: slew repair at global route
 in two rounds, legalization that parts cell pairs whose NPC breaks npc.2,
 the gated clock branches balanced after the tree, and the met5 grid offset

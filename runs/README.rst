@@ -134,7 +134,7 @@ not reached.
      - run pass5
    * - pass7
      - 6282717
-     - clean ``make signoff``, release 1.0
+     - ``make signoff`` in the clone of ``make gds`` (not clean: ``build/signoff`` was left by the record runs), release 1.0
      - +0.136 (sign-off)
      - 0 (sign-off)
      - met (sign-off), +0.057

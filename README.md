@@ -17,7 +17,7 @@ in column 4, and the logic in the band between the rows.
 
 ## Targets and results
 
-Release 1.0 is **not signed off**. Its clean run `pass7` ends in **SIGNOFF
+Release 1.0 is **not signed off**. Its run `pass7` ends in **SIGNOFF
 OPEN**: 28 of sign-off's checks pass on the sky130 level, among them slack
 (setup and hold in both modes at every corner), clocks, DRC, LVS, antennas,
 routing, grid, IR drop, power, gate-level simulation, equivalence, rtl,
@@ -129,9 +129,12 @@ Open:
 Release 1.0 is commit `6282717`. It holds the RTL and testbench of
 Curacao-DFC, the constraints of both kits and modes, the sky130hd flow from
 synthesis to GDS with its ECO and hand-off views, the IHP SG13G2 reference
-synthesis, the sign-off configuration and the project's own checks. Its clean
+synthesis, the sign-off configuration and the project's own checks. Its
 `make signoff` (run `pass7`) gave SIGNOFF OPEN on both levels, and the
-figures above are that run's. The rows still in `signoff/pending`:
+figures above are that run's. That run was not clean: its clone already held
+`build/signoff` from the runs that recorded the figures, and on a clean
+checkout of release 1.0 `make signoff` builds the block and then stops at its
+first `tee`, because nothing creates that folder. The target now creates it. The rows still in `signoff/pending`:
 
 | Row | Reason |
 |---|---|
