@@ -273,6 +273,11 @@ $(IHP_OUT)/1_synth.v: $(STAMPS)/synth_ihp
 	  VERILOG_FILES="$$($(call design_files,designs/$(TOP)_ihp.json))" \
 	  $(TIME) yosys -c $(SCRIPTS)/synth.tcl 2>&1 | tee $(IHP_OUT)/1_synth.log
 
+# Database of the synthesized netlist, unplaced, for the sign-off checks that read files.odb
+$(IHP_OUT)/1_synth.odb: $(IHP_OUT)/1_synth.v $(SCRIPTS)/ihp_odb.tcl
+	TOP=$(TOP) NETLIST=$(IHP_OUT)/1_synth.v DB=$@ \
+	  $(OPENROAD) $(SCRIPTS)/ihp_odb.tcl 2>&1 | tee $(IHP_OUT)/1_synth_odb.log
+
 # Setup at the slow corner and hold at the fast one, each in its own session; both run
 # before the verdict, which needs each session's own PASS line
 sta-ihp: $(IHP_OUT)/1_synth.v
@@ -302,7 +307,7 @@ ci:
 # Sign-off: every level from a clean checkout to GDS, the command, then the own checks
 include flow/checks/checks.mk
 
-signoff: $(OUT)/6_final.gds $(IHP_OUT)/1_synth.v
+signoff: $(OUT)/6_final.gds $(IHP_OUT)/1_synth.v $(IHP_OUT)/1_synth.odb
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP) | tee $(BUILD)/signoff/$(TOP).log
 	signoff run signoff/$(TOP)_ihp.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_ihp | tee $(BUILD)/signoff/$(TOP)_ihp.log
 	$(MAKE) check-own

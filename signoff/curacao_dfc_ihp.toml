@@ -6,6 +6,7 @@ related_clocks = [["clk", "ring_clk"]]
 
 [files]
 synth = "build/curacao_dfc_ihp/1_synth.v"
+odb = "build/curacao_dfc_ihp/1_synth.odb"
 
 [[mode]]
 name = "func"
@@ -14,6 +15,17 @@ sdc = ["constraints/curacao_dfc_ihp.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/curacao_dfc_ihp.shift.sdc"]
+
+# Scan ports
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "The reference is synthesis only and gets no scan chains, which only the sky130 back end stitches, so scan_in drives nothing (Curacao-DFC specification, section Clocks, resets and modes)."
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "The reference is synthesis only and gets no scan chains, which only the sky130 back end stitches, so scan_out stays tied low (Curacao-DFC specification, section Clocks, resets and modes)."
 
 # Line buffer and tree banks
 [[macro]]
