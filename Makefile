@@ -273,6 +273,14 @@ $(IHP_OUT)/1_synth.v: $(STAMPS)/synth_ihp
 	  VERILOG_FILES="$$($(call design_files,designs/$(TOP)_ihp.json))" \
 	  $(TIME) yosys -c $(SCRIPTS)/synth.tcl 2>&1 | tee $(IHP_OUT)/1_synth.log
 
+# Database of the synthesized netlist, unplaced, for the sign-off checks that read files.odb
+$(STAMPS)/ihp_odb: FORCE $(IHP_OUT)/1_synth.v
+	$(call stamp,$(SCRIPTS)/ihp_odb.tcl $(IHP_OUT)/1_synth.v,$(PDK_ROOT))
+
+$(IHP_OUT)/1_synth.odb: $(STAMPS)/ihp_odb
+	TOP=$(TOP) NETLIST=$(IHP_OUT)/1_synth.v DB=$@ \
+	  $(OPENROAD) $(SCRIPTS)/ihp_odb.tcl 2>&1 | tee $(IHP_OUT)/1_synth_odb.log
+
 # Setup at the slow corner and hold at the fast one, each in its own session; both run
 # before the verdict, which needs each session's own PASS line
 sta-ihp: $(IHP_OUT)/1_synth.v
@@ -305,7 +313,7 @@ ci:
 # any of them failed.
 include flow/checks/checks.mk
 
-signoff: $(OUT)/6_final.gds $(IHP_OUT)/1_synth.v
+signoff: $(OUT)/6_final.gds $(IHP_OUT)/1_synth.v $(IHP_OUT)/1_synth.odb
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	for level in $(TOP) $(TOP)_ihp; do \
