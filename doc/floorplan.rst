@@ -323,6 +323,24 @@ pins.
 The node-word flops, feature select and address select therefore sit
 together under column 4 between the two tree banks.
 
+Repair on the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write bus and the scan outputs reach round the banks, and their routed
+wires come out about twice their pins' span. A few of them miss the 0.5 ns
+slew limit on the extraction although their repeaters are at full size. The
+ECO stage repairs them on the extracted block. It raises each slow net's
+driver one size at a time, since sizing keeps the route and the extraction
+valid. A net that is still slow gets one ``buf_12`` on its global-route guide
+halfway between driver and loads, which is in the channel beside the bank.
+We keep ``repair_design`` out of this stage, because a net it makes has
+neither an extraction nor an estimate there, and it sizes that net's repeater
+for the liberty wire load of under 1 fF. In run ``pass7`` that put ``clkbuf_1``
+repeaters on up to 160 fF of wire, and the ECO check rejected the result.
+On run ``pass7``'s routed block this stage takes the slew pins from 50 to 6
+with setup at +0.138 ns and hold at +0.101 ns, and the check keeps it (Curacao-DFC
+run records, run eco1).
+
 Clocking
 --------
 

@@ -140,12 +140,126 @@ for {set round 0} {$round < 2} {incr round} {
 }
 puts "eco: $upsized clock drivers upsized for the clock pins' slew"
 
-# Repairs
-# New buffers' nets are estimated, and in run pass4 the routed ones came out heavier:
-# 41 drivers over their capacitance limit after margins of 10%. The margins are 20%.
-repair_design -slew_margin 20 -cap_margin 20
-# Buffer removal is off, so the buffer behind each input port stays.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal
+# Slew repair by sizing
+# Resizing a driver leaves its route as it is, so the extracted load stays valid. Clock
+# tree cells are left alone.
+proc slew_violations {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set nets {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    if {[get_ports -quiet $name] ne ""} {
+      set net [get_nets $name]
+    } else {
+      set net [get_nets -of_objects [get_pins $name]]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    if {[regexp {^(clkbuf_|delaybuf_|clk_)} $cell]} {
+      continue
+    }
+    dict set nets [get_full_name $net] $cell
+  }
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 && ![regexp {VIOLATED} $report]} {
+    fail "eco: slew violations counted but none parsed from report_check_types"
+  }
+  return $nets
+}
+
+proc next_size {master} {
+  if {![regexp {^(sky130_fd_sc_hd__\w+?)_(\d+)$} $master -> family size]} {
+    return ""
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet ${family}_*] {
+    if {[regexp "^${family}_(\\d+)\$" [get_name $cell] -> other] && $other > $size} {
+      lappend sizes $other
+    }
+  }
+  if {![llength $sizes]} {
+    return ""
+  }
+  return ${family}_[lindex [lsort -integer -unique $sizes] 0]
+}
+
+set resized 0
+for {set round 0} {$round < 3} {incr round} {
+  set changed 0
+  dict for {net cell} [slew_violations] {
+    set stronger [next_size [get_property [get_cells $cell] ref_name]]
+    if {$stronger ne ""} {
+      replace_cell $cell $stronger
+      incr changed
+    }
+  }
+  incr resized $changed
+  if {!$changed} {
+    break
+  }
+}
+puts "eco: $resized drivers upsized, [sta::max_slew_violation_count] slew pins left"
+
+# Repeaters on the routed path
+# A net that is left over its slew limit with its driver at full size runs round a bank,
+# and its route is about twice its pins' Manhattan span. repair_design would place its
+# repeaters on the straight line between the pins, which falls on the bank, and it sizes
+# them for the liberty wire load (under 1 fF), because a new net has neither an
+# extraction nor an estimate here. In run pass7 that left clkbuf_1 repeaters on
+# 60 fF to 160 fF of routed wire. Instead each such net takes one buf_12 at the
+# global-route guide that lies as far along its route from the driver as from the loads.
+set repeated 0
+dict for {name cell} [slew_violations] {
+  set net [$block findNet $name]
+  set driver [[$block findInst $cell] getLocation]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend loads [list [$box xCenter] [$box yCenter]]
+  }
+  set best ""
+  set best_skew 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set from_driver [expr {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])}]
+    set from_loads 0
+    foreach load $loads {
+      set from_loads [expr {max($from_loads, abs($x - [lindex $load 0]) + abs($y - [lindex $load 1]))}]
+    }
+    set skew [expr {abs($from_driver - $from_loads)}]
+    if {$best eq "" || $skew < $best_skew} {
+      set best [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set best_skew $skew
+    }
+  }
+  if {$best eq ""} {
+    puts "eco: net $name has no route guides, left as it is"
+    continue
+  }
+  set buffer eco_repeater_$repeated
+  insert_buffer -net [get_nets $name] -buffer_cell sky130_fd_sc_hd__buf_12 -location $best \
+    -buffer_name $buffer -net_name ${buffer}_net
+  puts [format "eco: %s repeated at (%.1f, %.1f)" $name {*}$best]
+  incr repeated
+}
+puts "eco: $repeated repeaters on routed paths"
+
+# Timing repair
+# Sizing alone, for the same reason.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence sizeup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
 
 # Legalisation of new and resized cells alone
