@@ -27,13 +27,19 @@ proc mean_arrival {pins} {
 # In shift both clocks come from the tester in phase, and every path between the
 # domains is timed as one clock. The ring tree is about 3 ns shorter than the core's,
 # which fails hold on those paths, so delay cells after the ring port's buffer bring
-# its registers' mean arrival to within a tenth of a nanosecond of the core's.
+# its registers' mean arrival to within a tenth of a nanosecond of the core's. The
+# chain is placed at the first trunk repeater that it feeds, so the port's clkbuf_16
+# drives the long wire and each delay cell only the short net to its neighbour.
 proc match_ring_latency {} {
   set target [mean_arrival [all_registers -clock clk -clock_pins]]
-  # The port's buffer, whose output net feeds the ring tree's root
   set port_buffer [[lindex [[[$::block findBTerm ring_clk] getNet] getITerms] 0] getInst]
-  set root_net [[[$port_buffer findITerm X] getNet] getName]
-  set location [$port_buffer getLocation]
+  set root_net [[$port_buffer findITerm X] getNet]
+  set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    fail "the ring_clk port buffer drives [llength $loads] loads, not the trunk alone"
+  }
+  set location [[[lindex $loads 0] getInst] getLocation]
+  set root_net [$root_net getName]
   set inserted 0
   foreach {cell delay} {sky130_fd_sc_hd__clkdlybuf4s50_2 0.80 sky130_fd_sc_hd__clkbuf_4 0.25} {
     while {$inserted < 12} {
@@ -408,6 +414,176 @@ proc buffer_slow_clock_pins {limit kind} {
   puts "clock slew: $count buffers before $kind clock pins over [format %.2f $limit] ns"
 }
 
+# Nets of both clock trees, from the ports through repeaters, delay cells and gates
+proc clock_tree_nets {} {
+  set nets {}
+  foreach port {clk ring_clk} {
+    set queue [list [[$::block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[regexp {__(clk)?(buf|inv|dlybuf|dlygate|clkdlybuf4s\d+)_\d+$} $cell] ||
+            ([regexp {__s?dlclkp_\d+$} $cell] && [[$iterm getMTerm] getName] eq "CLK")} {
+          set output [$inst getFirstOutput]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Delay cells are the tree builder's latency chains (clkbuf_16 named delaybuf_*) and the
+# delay cells of our own balancing
+proc is_delay_cell {inst} {
+  return [expr {[regexp {^(delaybuf_|clock_gate_delay_|ring_clk_delay_)} [$inst getName]] ||
+                [regexp {__(clkdlybuf4s\d+|dlygate\w+|dlybuf\w+)_\d+$} [[$inst getMaster] getName]]}]
+}
+
+proc load_iterms {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [load_iterms $net] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  return $worst
+}
+
+# Delay chains and long clock wires
+# The tree builder balances its macro tree against the register tree with chains of
+# clkbuf_16 that it spreads along the line from the branch point to the centre of the
+# loads. The last cell of a chain then drives whatever is left of the wire, and in run
+# pass7 delaybuf_27_clk drove 2.4 mm to three leaves on both sides of the banks, 0.735 ns
+# at sign-off. A chain with one load is moved beside that load, so the tree buffer above
+# it drives the wire, and a chain with several is gathered at its last cell, which gets a
+# clkbuf_16 beside it for each far group of loads once its net is over the target slew.
+# Any other tree net over the target gets a clkbuf_16 halfway to each far group of its
+# loads, until none is left or four rounds have passed.
+proc split_long_clock_nets {target} {
+  set reach [expr {150 * $::dbu}]
+
+  # Chains beside the cell they feed, or beside their last cell when it feeds several
+  set moved 0
+  foreach net [clock_tree_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_delay_cell [$driver getInst]]} {
+      continue
+    }
+    set loads [load_iterms $net]
+    if {[llength [lmap iterm $loads {expr {[is_delay_cell [$iterm getInst]] ? 1 : [continue]}}]]} {
+      continue
+    }
+    set cell [$driver getInst]
+    if {[llength $loads] == 1} {
+      lassign [[[lindex $loads 0] getInst] getLocation] x y
+    } else {
+      lassign [$cell getLocation] x y
+    }
+    while {1} {
+      lassign [$cell getLocation] cell_x cell_y
+      if {abs($cell_x - $x) + abs($cell_y - $y) > 20 * $::dbu} {
+        $cell setLocation $x $y
+        incr moved
+      }
+      set input_net [[$cell findITerm A] getNet]
+      set above [$input_net getFirstOutput]
+      if {$above eq "NULL" || ![is_delay_cell [$above getInst]] || [llength [load_iterms $input_net]] != 1} {
+        break
+      }
+      set cell [$above getInst]
+    }
+  }
+  estimate_parasitics -placement
+
+  set inserted 0
+  for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    foreach net [clock_tree_nets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      if {[worst_load_slew $net] <= $target} {
+        continue
+      }
+      set delay_driver [is_delay_cell [$driver getInst]]
+      lassign [[$driver getInst] getLocation] x0 y0
+
+      # Groups of loads within reach of each other
+      set groups {}
+      foreach iterm [load_iterms $net] {
+        set box [$iterm getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+          lassign [lindex $groups $index] gx gy members
+          set count [llength $members]
+          if {abs($gx - $x) + abs($gy - $y) <= $reach} {
+            set members [linsert $members end $iterm]
+            lset groups $index [list [expr {($gx * $count + $x) / ($count + 1)}] \
+                                  [expr {($gy * $count + $y) / ($count + 1)}] $members]
+            set placed 1
+            break
+          }
+        }
+        if {!$placed} {
+          lappend groups [list $x $y [list $iterm]]
+        }
+      }
+
+      foreach group $groups {
+        lassign $group gx gy members
+        set distance [expr {abs($gx - $x0) + abs($gy - $y0)}]
+        if {$distance <= $reach} {
+          continue
+        }
+        if {$delay_driver} {
+          set location [list [expr {$x0 / double($::dbu)}] [expr {$y0 / double($::dbu)}]]
+        } else {
+          set location [list [expr {($x0 + $gx) / 2.0 / $::dbu}] [expr {($y0 + $gy) / 2.0 / $::dbu}]]
+        }
+        set pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        set name clock_wire_buffer_$inserted
+        insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $location \
+          -buffer_name $name -net_name ${name}_net
+        incr inserted
+        incr changed
+      }
+    }
+    estimate_parasitics -placement
+    if {!$changed} {
+      break
+    }
+  }
+
+  set worst 0.0
+  set worst_net ""
+  foreach net [clock_tree_nets] {
+    set slew [worst_load_slew $net]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_net [$net getName]
+    }
+  }
+  puts [format "clock wires: %d delay cells moved to their loads, %d clkbuf_16 inserted, worst load slew %.3f ns on %s" \
+          $moved $inserted $worst $worst_net]
+}
+
 switch -- $step {
   tree {
     read_constraints
@@ -453,6 +629,12 @@ switch -- $step {
     buffer_skipped_registers clk
     buffer_slow_clock_pins 0.2 registers
     report_tree_spread "slew"
+
+    # Long wires, before the balancing that follows sees their delay
+    # The target sits well under sign-off's 0.5 ns because the placement estimates run
+    # slightly optimistic on routed clock wires.
+    split_long_clock_nets 0.33
+    report_tree_spread "wires"
     balance_gated_branches
     report_tree_spread "gates"
 
