@@ -463,125 +463,72 @@ proc worst_load_slew {net} {
   return $worst
 }
 
-# Delay chains and long clock wires
+# Long clock wires
 # The tree builder balances its macro tree against the register tree with chains of
-# clkbuf_16 that it spreads along the line from the branch point to the centre of the
-# loads. The last cell of a chain then drives whatever is left of the wire, and in run
-# pass7 delaybuf_27_clk drove 2.4 mm to three leaves on both sides of the banks, 0.735 ns
-# at sign-off. A chain with one load is moved beside that load, so the tree buffer above
-# it drives the wire, and a chain with several is gathered at its last cell, which gets a
-# clkbuf_16 beside it for each far group of loads once its net is over the target slew.
-# Any other tree net over the target gets a clkbuf_16 halfway to each far group of its
-# loads, until none is left or four rounds have passed.
+# clkbuf_16 that it strings from the branch point towards the centre of their loads, and
+# the last cell of a chain drives whatever wire is left. In run pass7 delaybuf_27_clk
+# drove 2.4 mm to three bank leaves, 0.735 ns at sign-off. Each far group of loads on a
+# net over the target gets a clkbuf_16 three tenths of the way to it. The extra stage
+# costs less than the slow edge that it removes, so the branch comes out slightly early.
+# Nets under the target are left alone, because extra stages on the branching chains
+# above the threshold-gate registers made those registers late.
 proc split_long_clock_nets {target} {
   set reach [expr {150 * $::dbu}]
-
-  # Chains beside the cell they feed, or beside their last cell when it feeds several
-  set moved 0
+  set long {}
   foreach net [clock_tree_nets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_delay_cell [$driver getInst]]} {
-      continue
-    }
-    set loads [load_iterms $net]
-    if {[llength [lmap iterm $loads {expr {[is_delay_cell [$iterm getInst]] ? 1 : [continue]}}]]} {
-      continue
-    }
-    set cell [$driver getInst]
-    if {[llength $loads] == 1} {
-      lassign [[[lindex $loads 0] getInst] getLocation] x y
-    } else {
-      lassign [$cell getLocation] x y
-    }
-    while {1} {
-      lassign [$cell getLocation] cell_x cell_y
-      if {abs($cell_x - $x) + abs($cell_y - $y) > 20 * $::dbu} {
-        $cell setLocation $x $y
-        incr moved
-      }
-      set input_net [[$cell findITerm A] getNet]
-      set above [$input_net getFirstOutput]
-      if {$above eq "NULL" || ![is_delay_cell [$above getInst]] || [llength [load_iterms $input_net]] != 1} {
-        break
-      }
-      set cell [$above getInst]
+    if {[$net getFirstOutput] ne "NULL" && [worst_load_slew $net] > $target} {
+      puts [format "clock wires: %s %.3f ns" [$net getName] [worst_load_slew $net]]
+      lappend long $net
     }
   }
-  estimate_parasitics -placement
 
   set inserted 0
-  for {set round 0} {$round < 4} {incr round} {
-    set changed 0
-    foreach net [clock_tree_nets] {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      if {[worst_load_slew $net] <= $target} {
-        continue
-      }
-      set delay_driver [is_delay_cell [$driver getInst]]
-      lassign [[$driver getInst] getLocation] x0 y0
+  foreach net $long {
+    set loads [load_iterms $net]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
 
-      # Groups of loads within reach of each other
-      set groups {}
-      foreach iterm [load_iterms $net] {
-        set box [$iterm getBBox]
-        set x [$box xCenter]
-        set y [$box yCenter]
-        set placed 0
-        for {set index 0} {$index < [llength $groups]} {incr index} {
-          lassign [lindex $groups $index] gx gy members
-          set count [llength $members]
-          if {abs($gx - $x) + abs($gy - $y) <= $reach} {
-            set members [linsert $members end $iterm]
-            lset groups $index [list [expr {($gx * $count + $x) / ($count + 1)}] \
-                                  [expr {($gy * $count + $y) / ($count + 1)}] $members]
-            set placed 1
-            break
-          }
-        }
-        if {!$placed} {
-          lappend groups [list $x $y [list $iterm]]
+    # Groups of loads within reach of each other
+    set groups {}
+    foreach iterm $loads {
+      set box [$iterm getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] gx gy members
+        set count [llength $members]
+        if {abs($gx - $x) + abs($gy - $y) <= $reach} {
+          lappend members $iterm
+          lset groups $index [list [expr {($gx * $count + $x) / ($count + 1)}] \
+                                [expr {($gy * $count + $y) / ($count + 1)}] $members]
+          set placed 1
+          break
         }
       }
-
-      foreach group $groups {
-        lassign $group gx gy members
-        set distance [expr {abs($gx - $x0) + abs($gy - $y0)}]
-        if {$distance <= $reach} {
-          continue
-        }
-        if {$delay_driver} {
-          set location [list [expr {$x0 / double($::dbu)}] [expr {$y0 / double($::dbu)}]]
-        } else {
-          set location [list [expr {($x0 + $gx) / 2.0 / $::dbu}] [expr {($y0 + $gy) / 2.0 / $::dbu}]]
-        }
-        set pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-        set name clock_wire_buffer_$inserted
-        insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $location \
-          -buffer_name $name -net_name ${name}_net
-        incr inserted
-        incr changed
+      if {!$placed} {
+        lappend groups [list $x $y [list $iterm]]
       }
     }
-    estimate_parasitics -placement
-    if {!$changed} {
-      break
+
+    foreach group $groups {
+      lassign $group gx gy members
+      if {abs($gx - $x0) + abs($gy - $y0) <= $reach} {
+        continue
+      }
+      set location [list [expr {($x0 + 0.3 * ($gx - $x0)) / $::dbu}] [expr {($y0 + 0.3 * ($gy - $y0)) / $::dbu}]]
+      set pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      set name clock_wire_buffer_$inserted
+      insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $location \
+        -buffer_name $name -net_name ${name}_net
+      incr inserted
     }
   }
 
-  set worst 0.0
-  set worst_net ""
-  foreach net [clock_tree_nets] {
-    set slew [worst_load_slew $net]
-    if {$slew > $worst} {
-      set worst $slew
-      set worst_net [$net getName]
-    }
-  }
-  puts [format "clock wires: %d delay cells moved to their loads, %d clkbuf_16 inserted, worst load slew %.3f ns on %s" \
-          $moved $inserted $worst $worst_net]
+  estimate_parasitics -placement
+
+  # Slews read here after insert_buffer still show the unsplit net, even after
+  # sta::delays_invalid, so the result is judged by the clock-net report on the database.
+  puts [format "clock wires: %d nets over %.2f ns, %d clkbuf_16 inserted" [llength $long] $target $inserted]
 }
 
 switch -- $step {
@@ -629,12 +576,6 @@ switch -- $step {
     buffer_skipped_registers clk
     buffer_slow_clock_pins 0.2 registers
     report_tree_spread "slew"
-
-    # Long wires, before the balancing that follows sees their delay
-    # The target sits well under sign-off's 0.5 ns because the placement estimates run
-    # slightly optimistic on routed clock wires.
-    split_long_clock_nets 0.33
-    report_tree_spread "wires"
     balance_gated_branches
     report_tree_spread "gates"
 
@@ -645,6 +586,12 @@ switch -- $step {
     estimate_parasitics -placement
     buffer_slow_clock_pins 0.2 banks
     report_tree_spread "banks"
+
+    # Long wires
+    # Split once the banks have left the macro tree, whose leaves until then carry their
+    # read clock wires as well.
+    split_long_clock_nets 0.45
+    report_tree_spread "wires"
 
     # Ring tree against the core tree, for the shift mode
     match_ring_latency
