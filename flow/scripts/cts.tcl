@@ -27,13 +27,19 @@ proc mean_arrival {pins} {
 # In shift both clocks come from the tester in phase, and every path between the
 # domains is timed as one clock. The ring tree is about 3 ns shorter than the core's,
 # which fails hold on those paths, so delay cells after the ring port's buffer bring
-# its registers' mean arrival to within a tenth of a nanosecond of the core's.
+# its registers' mean arrival to within a tenth of a nanosecond of the core's. The
+# chain is placed at the first trunk repeater that it feeds, so the port's clkbuf_16
+# drives the long wire and each delay cell only the short net to its neighbour.
 proc match_ring_latency {} {
   set target [mean_arrival [all_registers -clock clk -clock_pins]]
-  # The port's buffer, whose output net feeds the ring tree's root
   set port_buffer [[lindex [[[$::block findBTerm ring_clk] getNet] getITerms] 0] getInst]
-  set root_net [[[$port_buffer findITerm X] getNet] getName]
-  set location [$port_buffer getLocation]
+  set root_net [[$port_buffer findITerm X] getNet]
+  set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    fail "the ring_clk port buffer drives [llength $loads] loads, not the trunk alone"
+  }
+  set location [[[lindex $loads 0] getInst] getLocation]
+  set root_net [$root_net getName]
   set inserted 0
   foreach {cell delay} {sky130_fd_sc_hd__clkdlybuf4s50_2 0.80 sky130_fd_sc_hd__clkbuf_4 0.25} {
     while {$inserted < 12} {
@@ -408,6 +414,123 @@ proc buffer_slow_clock_pins {limit kind} {
   puts "clock slew: $count buffers before $kind clock pins over [format %.2f $limit] ns"
 }
 
+# Nets of both clock trees, from the ports through repeaters, delay cells and gates
+proc clock_tree_nets {} {
+  set nets {}
+  foreach port {clk ring_clk} {
+    set queue [list [[$::block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[regexp {__(clk)?(buf|inv|dlybuf|dlygate|clkdlybuf4s\d+)_\d+$} $cell] ||
+            ([regexp {__s?dlclkp_\d+$} $cell] && [[$iterm getMTerm] getName] eq "CLK")} {
+          set output [$inst getFirstOutput]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Delay cells are the tree builder's latency chains (clkbuf_16 named delaybuf_*) and the
+# delay cells of our own balancing
+proc is_delay_cell {inst} {
+  return [expr {[regexp {^(delaybuf_|clock_gate_delay_|ring_clk_delay_)} [$inst getName]] ||
+                [regexp {__(clkdlybuf4s\d+|dlygate\w+|dlybuf\w+)_\d+$} [[$inst getMaster] getName]]}]
+}
+
+proc load_iterms {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [load_iterms $net] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  return $worst
+}
+
+# Long clock wires
+# The tree builder balances its macro tree against the register tree with chains of
+# clkbuf_16 that it strings from the branch point towards the centre of their loads, and
+# the last cell of a chain drives whatever wire is left. In run pass7 delaybuf_27_clk
+# drove 2.4 mm to three bank leaves, 0.735 ns at sign-off. Each far group of loads on a
+# net over the target gets a clkbuf_16 three tenths of the way to it. The extra stage
+# costs less than the slow edge that it removes, so the branch comes out slightly early.
+# Nets under the target are left alone, because extra stages on the branching chains
+# above the threshold-gate registers made those registers late.
+proc split_long_clock_nets {target} {
+  set reach [expr {150 * $::dbu}]
+  set long {}
+  foreach net [clock_tree_nets] {
+    if {[$net getFirstOutput] ne "NULL" && [worst_load_slew $net] > $target} {
+      puts [format "clock wires: %s %.3f ns" [$net getName] [worst_load_slew $net]]
+      lappend long $net
+    }
+  }
+
+  set inserted 0
+  foreach net $long {
+    set loads [load_iterms $net]
+    lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+
+    # Groups of loads within reach of each other
+    set groups {}
+    foreach iterm $loads {
+      set box [$iterm getBBox]
+      set x [$box xCenter]
+      set y [$box yCenter]
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] gx gy members
+        set count [llength $members]
+        if {abs($gx - $x) + abs($gy - $y) <= $reach} {
+          lappend members $iterm
+          lset groups $index [list [expr {($gx * $count + $x) / ($count + 1)}] \
+                                [expr {($gy * $count + $y) / ($count + 1)}] $members]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list $iterm]]
+      }
+    }
+
+    foreach group $groups {
+      lassign $group gx gy members
+      if {abs($gx - $x0) + abs($gy - $y0) <= $reach} {
+        continue
+      }
+      set location [list [expr {($x0 + 0.3 * ($gx - $x0)) / $::dbu}] [expr {($y0 + 0.3 * ($gy - $y0)) / $::dbu}]]
+      set pins [lmap iterm $members {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      set name clock_wire_buffer_$inserted
+      insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location $location \
+        -buffer_name $name -net_name ${name}_net
+      incr inserted
+    }
+  }
+
+  estimate_parasitics -placement
+
+  # Slews read here after insert_buffer still show the unsplit net, even after
+  # sta::delays_invalid, so the result is judged by the clock-net report on the database.
+  puts [format "clock wires: %d nets over %.2f ns, %d clkbuf_16 inserted" [llength $long] $target $inserted]
+}
+
 switch -- $step {
   tree {
     read_constraints
@@ -463,6 +586,12 @@ switch -- $step {
     estimate_parasitics -placement
     buffer_slow_clock_pins 0.2 banks
     report_tree_spread "banks"
+
+    # Long wires
+    # Split once the banks have left the macro tree, whose leaves until then carry their
+    # read clock wires as well.
+    split_long_clock_nets 0.45
+    report_tree_spread "wires"
 
     # Ring tree against the core tree, for the shift mode
     match_ring_latency
