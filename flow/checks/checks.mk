@@ -16,11 +16,11 @@ CLK_SKEW_LIMIT_NS := 1.0
 RING_INSERTION_LIMIT_NS := 5.5
 RING_SKEW_LIMIT_NS := 0.5
 
-.PHONY: check-own check-scan check-xprop check-utilization check-clock-tree check-targets
+.PHONY: check-own check-scan check-xprop check-utilization check-clock-tree check-clock-nets check-targets
 
 # Every check runs, and the target fails if any of them failed
 check-own:
-	$(MAKE) -k check-scan check-xprop check-utilization check-clock-tree check-targets
+	$(MAKE) -k check-scan check-xprop check-utilization check-clock-tree check-clock-nets check-targets
 
 # Run a check with a time limit and keep its log
 # A check passes only on exit status 0 with its own PASS line last. A crash, a time-out or
@@ -54,6 +54,12 @@ check-clock-tree:
 	  CLK_INSERTION_LIMIT_NS=$(CLK_INSERTION_LIMIT_NS) CLK_SKEW_LIMIT_NS=$(CLK_SKEW_LIMIT_NS) \
 	  RING_INSERTION_LIMIT_NS=$(RING_INSERTION_LIMIT_NS) RING_SKEW_LIMIT_NS=$(RING_SKEW_LIMIT_NS) \
 	  $(CHECK_OPENROAD) $(CHECKS)/clock_tree.tcl,clock_tree,600)
+
+# Every net of both trees against the sign-off slew limit, at the placement estimate
+check-clock-nets:
+	$(call run_check,env DB=$(CHECK_DB) SDC=$(CHECK_SDC) PLATFORM_DIR=build/platform \
+	  REPORT=$(CHECK_OUT)/clock_nets.rpt CLOCK_NET_SLEW_LIMIT_NS=0.5 \
+	  $(CHECK_OPENROAD) $(CHECKS)/clock_nets.tcl,clock_nets,600)
 
 check-targets:
 	$(call run_check,env DB=$(CHECK_DB) DESIGN=design.json IHP_DESIGN=designs/curacao_dfc_ihp.json \

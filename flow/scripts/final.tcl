@@ -49,6 +49,45 @@ report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
 
+# Longest routed port net on each edge
+set die [$block getDieArea]
+set edges {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  if {[$box xMin] <= [$die xMin]} {
+    set edge west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set edge east
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set edge south
+  } else {
+    set edge north
+  }
+  dict lappend edges $edge [[$bterm getNet] getName]
+}
+set report [open $out_dir/6_final.rpt a]
+dict for {edge names} $edges {
+  utl::teeStringBegin
+  report_wire_length -net [lsort -unique $names] -detailed_route
+  set lengths [utl::teeStringEnd]
+  set longest 0.0
+  set longest_net ""
+  foreach {line net length} [regexp -all -inline {Net (\S+) detailed route wire length: ([\d.]+)um} $lengths] {
+    if {$length > $longest} {
+      set longest $length
+      set longest_net $net
+    }
+  }
+  if {$longest_net eq ""} {
+    fail "no routed length for the $edge port nets"
+  }
+  puts $report [format "longest port net on the %s edge: %s %.1f um" $edge $longest_net $longest]
+}
+close $report
+
 save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} $out_dir/6_final.png
 

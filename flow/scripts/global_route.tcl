@@ -24,37 +24,86 @@ foreach {layer reserve} $layer_reserves {
 }
 global_route -congestion_report_file $out_dir/6_1_grt_congestion.rpt -verbose
 
+# Nets whose global route runs well over their pins' bounding box
+# Such a net goes around a bank, mostly on met1 and met2, and its extracted slew came
+# out up to 60% over the global-route estimate in run pass7. Only these nets get a
+# slew margin. On the rest the estimate follows the extraction (Wire estimates against
+# extraction, in the run records), and a margin on every net resized 10,169 cells.
+proc detour_nets {ratio} {
+  set file $::out_dir/6_1_grt_detours.txt
+  grt::write_segments $file
+  set segments [open $file]
+  set lengths {}
+  while {[gets $segments line] >= 0} {
+    if {[llength $line] == 1 && $line ne "(" && $line ne ")"} {
+      set net $line
+      set length 0
+    } elseif {[llength $line] == 6} {
+      lassign $line x1 y1 layer1 x2 y2 layer2
+      incr length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    } elseif {$line eq ")"} {
+      dict set lengths $net $length
+    }
+  }
+  close $segments
+  set detours {}
+  dict for {name length} $lengths {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || $length < 100 * $::dbu} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set span [expr {[$box dx] + [$box dy]}]
+    if {$length > $ratio * $span} {
+      lappend detours $net
+    }
+  }
+  return $detours
+}
+
+# Electrical repair with the margin on detours only
+proc repair_electrical {margin} {
+  repair_design
+  set detours [detour_nets 1.3]
+  set others {}
+  set keep [dict create]
+  foreach net $detours {
+    dict set keep [$net getName] 1
+  }
+  foreach net [$::block getNets] {
+    if {![dict exists $keep [$net getName]] && [$net getSigType] eq "SIGNAL"} {
+      lappend others [sta::find_net [$net getName]]
+    }
+  }
+  puts "electrical repair: [llength $detours] nets detour, slew margin $margin% on them"
+  set_dont_touch $others
+  repair_design -slew_margin $margin -cap_margin 20
+  unset_dont_touch $others
+}
+
 # Timing repair on global-route parasitics
 # The incremental router stopped inside repair_timing with an edge usage of 65535
 # (GRT-0229), so the repairs see the first route's parasitics, with placement estimates
-# on the nets they change, and the whole block is routed again after them.
-# Nets that cross a bank are routed around it, up to twice their placed length and on
-# met1 and met2, and in run pass5 they left 918 pins over the 0.5 ns slew limit after
-# extraction. The repair here sees those detours, with a 30% slew margin. A second round
-# on the rerouted block catches the nets that the first one moved. Its repair_design
-# alone strung clkbuf_1 repeaters along a critical wire (-0.188 ns in a trial), so
-# timing repair follows it too.
-estimate_parasitics -global_routing
-repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
-detailed_placement
-separate_npc_pairs
-check_legal_placement
-global_route -congestion_report_file $out_dir/6_1_grt_congestion_repair.rpt -verbose
-
-# Second round
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
-detailed_placement
-separate_npc_pairs
-check_legal_placement
-global_route -congestion_report_file $out_dir/6_1_grt_congestion_repair2.rpt -verbose
+# on the nets they change, and the whole block is routed again after them. A second
+# round on the rerouted block catches the nets that the first one made. Its
+# repair_design alone strung clkbuf_1 repeaters along a critical wire (-0.188 ns in a
+# trial), so timing repair follows it too.
+foreach {round margin} {1 30 2 20} {
+  estimate_parasitics -global_routing
+  repair_electrical $margin
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
+  detailed_placement
+  separate_npc_pairs
+  check_legal_placement
+  global_route -congestion_report_file $out_dir/6_1_grt_congestion_repair$round.rpt -verbose
+}
 
 # Antennas
-# The bank pins carry the gate area that the platform's copy of the SRAM view adds.
+# The bank pins carry the gate area that the platform's copy of the SRAM view adds. The
+# diodes load their nets after the slew repair, and the estimate no longer holds once
+# antenna repair has moved routes, so what they push over the limit is left to the ECO
+# stage on the extracted block.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 global_connect

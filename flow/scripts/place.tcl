@@ -8,6 +8,76 @@ source [file dirname [info script]]/scan.tcl
 read_constraints
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 
+# Band edges, where the gaps between banks open into the band
+proc band_edges {} {
+  set core [$::block getCoreArea]
+  set low [$core yMin]
+  set high [$core yMax]
+  foreach bank [banks] {
+    set box [$bank getBBox]
+    if {[$box yMin] < [$core yCenter]} {
+      set low [expr {max($low, [$box yMax])}]
+    } else {
+      set high [expr {min($high, [$box yMin])}]
+    }
+  }
+  return [list $low $high]
+}
+
+# Ports on the north and south edges
+# Their nets run up the gap between two banks into the band. Each gets a buffer at the
+# gap's mouth, so the wire in the gap is one straight run between that buffer and the
+# port buffer at the pin, which is raised to buf_8 for it. Without the mouth buffer the
+# resizer strings repeaters on the straight line over a bank, and legalizing drops them
+# at the bank's edges.
+proc buffer_port_crossings {} {
+  lassign [band_edges] band_low band_high
+  set inset [expr {12 * $::dbu}]
+  set core [$::block getCoreArea]
+  set micron [expr {1.0 / $::dbu}]
+  set ports 0
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net getName] in {clk ring_clk}} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {[$box yMax] <= [$core yMin]} {
+      set mouth_y [expr {$band_low + $inset}]
+    } elseif {[$box yMin] >= [$core yMax]} {
+      set mouth_y [expr {$band_high - $inset}]
+    } else {
+      continue
+    }
+    set buffer [port_buffer $net]
+    replace_cell [get_cells [$buffer getName]] sky130_fd_sc_hd__buf_8
+    if {[$bterm getIoType] eq "INPUT"} {
+      set loads [get_pins -of_objects [get_nets -of_objects [get_pins [$buffer getName]/X]] \
+                   -filter "direction == input"]
+    } else {
+      set loads [list [sta::find_pin "[$buffer getName]/A"]]
+    }
+    set name port_mouth_$ports
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads \
+      -location [list [expr {[$box xCenter] * $micron}] [expr {$mouth_y * $micron}]] \
+      -buffer_name $name -net_name ${name}_net
+    incr ports
+  }
+  puts "port crossings: $ports mouth buffers"
+}
+
+# The buffer that buffer_ports put on a port's net
+proc port_buffer {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [$iterm getInst]
+  }
+  if {[llength $cells] != 1 || ![regexp {__buf_} [[[lindex $cells 0] getMaster] getName]]} {
+    fail "port net [$net getName] has no single port buffer"
+  }
+  return [lindex $cells 0]
+}
+
 switch -- $step {
   global {
     check_constraints
@@ -48,6 +118,11 @@ switch -- $step {
     # the test controls low. They switch in the shift mode, so they are released here
     # for the repair to buffer the scan enable tree and the reset bypass selects.
     unset_case_analysis [get_ports {scan_en test_mode}]
+
+    # Port buffers at the pins, and mouth buffers for the north and south ports
+    buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+    buffer_port_crossings
+
     estimate_parasitics -placement
     repair_design
     write_db $out_dir/4_2_repair.odb

@@ -90,17 +90,39 @@ proc centre_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Boustrophedon order in horizontal stripes, west to east in even stripes
-proc serpentine {insts stripe} {
+# Boustrophedon order in horizontal stripes, from the north stripe down to the south one
+# The chain then ends at the band's south edge, on the side of the slice that faces
+# end_x, nearest the scan pins.
+proc serpentine {insts stripe {end_x ""}} {
   set keyed {}
+  set xs {}
   foreach inst $insts {
     lassign [centre_of $inst] x y
     set row [expr {$y / $stripe}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+    lappend keyed [list $row $x $inst]
+    lappend xs $x
+  }
+  if {[llength $keyed] == 0} {
+    return {}
+  }
+  set rows [lsort -integer -unique [lmap entry $keyed {lindex $entry 0}]]
+  set south [lindex $rows 0]
+
+  # The south stripe runs towards end_x, and the stripes alternate from there
+  set west_to_east 1
+  if {$end_x ne "" && $end_x < ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2} {
+    set west_to_east 0
   }
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+  foreach row [lreverse $rows] {
+    set stripe_insts [lsort -integer -index 1 [lsearch -all -inline -index 0 -integer $keyed $row]]
+    set eastward [expr {(($row - $south) % 2 == 0) == $west_to_east}]
+    if {!$eastward} {
+      set stripe_insts [lreverse $stripe_insts]
+    }
+    foreach entry $stripe_insts {
+      lappend ordered [lindex $entry 2]
+    }
   }
   return $ordered
 }
@@ -246,7 +268,8 @@ proc stitch_scan_chains {} {
     foreach entry [lrange $by_x $start [expr {$start + $count - 1}]] {
       lappend slice [lindex $entry 1]
     }
-    set order($chain) [keep_sync_off_end [serpentine $slice $stripe] $first_stages]
+    set out_x [[[$::block findBTerm "scan_out\[$chain\]"] getBBox] xCenter]
+    set order($chain) [keep_sync_off_end [serpentine $slice $stripe $out_x] $first_stages]
     incr start $count
   }
 
