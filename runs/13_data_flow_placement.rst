@@ -12,11 +12,12 @@ worse, and global routing no longer converges.
 The run took pass7's power-grid database (``3_pdn.odb``) and ran placement
 (global with timing-driven weights, repair, detail), the clock tree (tree,
 repair, shift with the shift constraints) and global routing, with the
-Makefile's environment and ``THREADS=4``. Global placement ran through
-``flow/trials/place_regions.tcl``, which lays the regions of
-``flow/trials/regions.tcl`` and then runs the stock global step of
-``place.tcl``; the other stages were those of release 1.0. Neither trial
-script is part of the flow. Pass7 ran the same stages at 8 threads.
+Makefile's environment and ``THREADS=4``, on the scripts of release 1.0
+with the regions of ``flow/trials/regions.tcl`` laid in the global step of
+``place.tcl`` before ``global_placement``. That step is kept as
+``flow/trials/place_regions.tcl``, which lays the same regions around the
+flow's current global step. Neither trial script is part of the flow. Pass7
+ran the same stages at 8 threads.
 
 Regions
 -------
