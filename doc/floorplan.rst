@@ -339,7 +339,7 @@ for the liberty wire load of under 1 fF. In run ``pass7`` that put ``clkbuf_1``
 repeaters on up to 160 fF of wire, and the ECO check rejected the result.
 On run ``pass7``'s routed block this stage takes the slew pins from 50 to 6
 with setup at +0.138 ns and hold at +0.101 ns, and the check keeps it (Curacao-DFC
-run records, run eco1).
+run records, run eco-pass7).
 
 Clocking
 --------

@@ -1,10 +1,10 @@
-Run eco1: the ECO stage on run pass7's routed block
-===================================================
+Run eco-pass7: the ECO stage on run pass7's routed block
+========================================================
 
-Run ``eco1`` takes run ``pass7``'s ``6_2_route.odb`` and its two extractions,
+Run ``eco-pass7`` takes run ``pass7``'s ``6_2_route.odb`` and its two extractions,
 and runs the ECO stage, the extraction of both corners and the ECO check as the
 Makefile's ``6_3_eco.odb`` and ``6_3_eco_check.rpt`` targets do, at
-``THREADS=4``. The ECO script is the one in this branch's commit. Run
+``THREADS=4``. The ECO script is that of commit ``ca01bac``. Run
 ``pass7`` itself ran at ``THREADS=8``.
 
 Why the check rejected the ECO
@@ -99,13 +99,13 @@ The check kept the ECO. Its report, ``6_3_eco_check.rpt``:
   capacitance                       0          0
   eco check: kept, no figure worse than before the ECO
 
-.. list-table:: Run pass7's ECO against run eco1, each on its own extraction
+.. list-table:: Run pass7's ECO against run eco-pass7, each on its own extraction
    :header-rows: 1
 
    * - Figure
      - Before (pass7 route)
      - pass7 ECO
-     - eco1 ECO
+     - eco-pass7 ECO
    * - setup, ss (ns)
      - 0.136
      - -0.045
