@@ -26,9 +26,10 @@ global_route -congestion_report_file $out_dir/6_1_grt_congestion.rpt -verbose
 
 # Nets whose global route runs well over their pins' bounding box
 # Such a net goes around a bank, mostly on met1 and met2, and its extracted slew came
-# out up to 60% over the global-route estimate in run pass7. Only these nets get a
-# slew margin. On the rest the estimate follows the extraction (Wire estimates against
-# extraction, in the run records), and a margin on every net resized 10,169 cells.
+# out up to 60% over the global-route estimate in run pass7, so these nets get a
+# margin of their own. Every other net gets a smaller one. A 30% margin on every net
+# resized 10,169 cells in run pass7, and no margin off the detours left 652 pins over
+# the limit after extraction in run margins, against 75 at the estimate.
 proc detour_nets {ratio} {
   set file $::out_dir/6_1_grt_detours.txt
   grt::write_segments $file
@@ -61,9 +62,9 @@ proc detour_nets {ratio} {
   return $detours
 }
 
-# Electrical repair with the margin on detours only
-proc repair_electrical {margin} {
-  repair_design
+# Electrical repair with a larger margin on the detours
+proc repair_electrical {margin detour_margin} {
+  repair_design -slew_margin $margin -cap_margin $margin
   set detours [detour_nets 1.3]
   set others {}
   set keep [dict create]
@@ -75,9 +76,9 @@ proc repair_electrical {margin} {
       lappend others [sta::find_net [$net getName]]
     }
   }
-  puts "electrical repair: [llength $detours] nets detour, slew margin $margin% on them"
+  puts "electrical repair: slew margin $margin%, [llength $detours] nets detour, $detour_margin% on them"
   set_dont_touch $others
-  repair_design -slew_margin $margin -cap_margin 20
+  repair_design -slew_margin $detour_margin -cap_margin 20
   unset_dont_touch $others
 }
 
@@ -88,9 +89,9 @@ proc repair_electrical {margin} {
 # round on the rerouted block catches the nets that the first one made. Its
 # repair_design alone strung clkbuf_1 repeaters along a critical wire (-0.188 ns in a
 # trial), so timing repair follows it too.
-foreach {round margin} {1 30 2 20} {
+foreach {round margin detour_margin} {1 15 30 2 15 20} {
   estimate_parasitics -global_routing
-  repair_electrical $margin
+  repair_electrical $margin $detour_margin
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0.0
   detailed_placement
