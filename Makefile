@@ -347,3 +347,49 @@ ring-chain: $(RING_CHAIN)/obj/ring_chain_tb
 	@if grep -q '^BENCH FAIL' $(RING_CHAIN)/run.log || ! grep -q '^BENCH PASS$$' $(RING_CHAIN)/run.log; then \
 	  echo "ring-chain: FAIL"; exit 1; fi
 	@echo "ring-chain: PASS"
+
+# Engineering change 1 (MARGIN and the near-tie flag), function
+# The change is a patch in eco/ on a copy of the sources, so that the targets above still
+# build release 1.1 from the files they name. The copy is made afresh on every run, and the
+# patch must apply with no fuzz.
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_SIGNOFF := $(abspath $(ECO1))/signoff
+ECO1_PATCH := eco/curacao_dfc_eco1.patch
+ECO1_COPY := Makefile design.json designs rtl tb tests model doc signoff constraints flow eco
+
+.PHONY: eco1-src eco1-model eco1-function eco1-ihp eco1
+
+eco1-src:
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r $(ECO1_COPY) $(ECO1_SRC)/
+	patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(ECO1_SRC) -i $(abspath $(ECO1_PATCH))
+	@for file in signoff/$(TOP).limits.toml signoff/$(TOP)_ihp.limits.toml; do \
+	  cmp $$file $(ECO1_SRC)/$$file || { echo "eco1: the patch changes $$file"; exit 1; }; \
+	done
+
+# Model tests, and the case files against a fresh run of their generator
+eco1-model: eco1-src
+	cd $(ECO1_SRC) && python3 -m unittest model.test_dfc_model
+	rm -rf $(ECO1)/cases && cp -r $(ECO1_SRC)/tests/cases $(ECO1)/cases
+	cd $(ECO1_SRC) && python3 tests/gen_cases.py > $(abspath $(ECO1))/gen_cases.log
+	diff -r $(ECO1)/cases $(ECO1_SRC)/tests/cases
+
+# Bench, coverage, mutants and the change's own faults on the RTL. The lock is compared
+# here in the project, since the copy has no locked files beside it.
+eco1-function: eco1-model
+	signoff lock
+	@mkdir -p $(ECO1_SIGNOFF)
+	cd $(ECO1_SRC) && signoff run eco/curacao_dfc_eco1.toml --only lock,design,bench,coverage,mutants,faults \
+	  -j 4 --out $(ECO1_SIGNOFF)/function | tee $(ECO1_SIGNOFF)/function.log
+
+# IHP reference of the copy: synthesis, timing after synthesis, and the bench, coverage and
+# mutants of the IHP level with the bench on its netlist
+eco1-ihp: eco1-src
+	$(MAKE) -C $(ECO1_SRC) THREADS=4 synth-ihp sta-ihp build/$(TOP)_ihp/1_synth.odb
+	@mkdir -p $(ECO1_SIGNOFF)
+	cd $(ECO1_SRC) && signoff run signoff/$(TOP)_ihp.toml --only lock,design,bench,coverage,mutants,gatesim \
+	  -j 4 --out $(ECO1_SIGNOFF)/ihp | tee $(ECO1_SIGNOFF)/ihp.log
+
+eco1: eco1-function eco1-ihp
