@@ -107,8 +107,10 @@ Three runs were made on branch ``wt_eco1``, each at ``-j 4``:
      - ``make eco1-ihp``: synthesis and ``sta-ihp`` passed, then bench FAILED
        on ``test=core_reset +clock_gates`` (below) and the run was stopped
    * - ``eco1-ihp``
-     - the commit of this record
-     - ``make eco1-ihp eco1-function``: see Figures
+     - commit ``e2b36db``
+     - ``make eco1-ihp``: synthesis and ``sta-ihp`` passed, then SIGNOFF
+       PARTIAL with design, bench, coverage, gatesim and mutants passed and
+       lock N/A in the copy
 
 The first IHP run failed one bench run::
 
@@ -141,35 +143,35 @@ Figures
    * - Bench runs (sky130 level)
      - 12 of 12
      - 12 of 12 (16 of 16 items)
-     - @R1@
+     - \-
    * - Blob interval, dropped, latency
      - 48, 0, 94
      - 48, 0, 94
-     - @R2@
+     - 48, 0, 94 (IHP level)
    * - Coverage (sky130 level)
      - 100% of lines, 429 of 430 branches
      - 1,062 of 1,062 lines, 433 of 434 branches
-     - @R3@
+     - \-
    * - Mutants (sky130 level)
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
-     - @R4@
+     - \-
    * - Faults caught
      - \-
      - 3 of 3
-     - @R5@
+     - \-
    * - IHP bench runs on the RTL, coverage
      - 12 of 12
      - \-
-     - 12 of 12 (16 of 16 items), 100% of lines, @R6@
+     - 12 of 12 (16 of 16 items), 100% of lines, 433 of 434 branches
    * - IHP mutants
      - 27 of 30, 19 of 20
      - \-
-     - @R7@
+     - 27 of 30, 19 of 20
    * - IHP bench on its netlist (gatesim)
      - 24 of 24 items
      - \-
-     - @R8@
+     - 24 of 24 items (12 runs on the synthesized and the database netlist, 4 starts each)
    * - IHP cells after synthesis
      - 32,728
      - \-
@@ -186,7 +188,8 @@ Figures
 The uncovered branch is release 1.1's own (``dfc_line_writer.sv:73``, the
 two-line close). The mutant survivors are those of release 1.1: the ring
 side's synchronizer first stage without reset, the fetch's read issue stuck at
-1, and the moments unit's ``closing[1]``. No mutant of the draw fell in the new
+1, and the moments unit's ``closing[1]``, and on the IHP level also the tree
+wrapper's read enable during writes, as in release 1.1. No mutant of the draw fell in the new
 logic, which is what the faults are for. The faults were caught as follows::
 
    margin_off_by_one: caught by bench:run/test=trees: BENCH FAIL: result 21 (descriptor 21): expected fd4fd4fa8e876016, seen fd4fd4fa8e872016
@@ -202,8 +205,11 @@ reaches the same flop at 2.108 ns.
 Open
 ----
 
-- Run ``eco1-ihp`` was still running when this record was written, and the
-  figures marked open are not yet read.
+- The sky130 function run ``eco1-function`` was made before the bench fix
+  above and the new ``margin_unlocked`` patch. The bench fix lies in the
+  ``+clock_gates`` part, which only the IHP level runs, and ``eco1-ihp``
+  passed with it. A repeat of ``make eco1-function`` on commit ``e2b36db``
+  was started after ``eco1-ihp`` and its result is not in this record.
 - The layout ECO has not been run. The review's E2 (scan), E4 (filler and the
   new clock gate ``u_regs.u_margin_gate``) and E5 (frozen layers) belong to
   it, and the new paths have not been timed at ss on a sky130 database (E3).
