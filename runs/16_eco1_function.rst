@@ -88,7 +88,7 @@ with 5 errors.
 Runs
 ----
 
-Three runs were made on branch ``wt_eco1``, each at ``-j 4``:
+Four runs were made on branch ``wt_eco1``, each at ``-j 4``:
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +111,11 @@ Three runs were made on branch ``wt_eco1``, each at ``-j 4``:
      - ``make eco1-ihp``: synthesis and ``sta-ihp`` passed, then SIGNOFF
        PARTIAL with design, bench, coverage, gatesim and mutants passed and
        lock N/A in the copy
+   * - ``eco1-function-final``
+     - commit ``e2b36db``
+     - ``make eco1-function`` in the same make as ``eco1-ihp``: LOCK PASS,
+       then SIGNOFF PARTIAL with design, bench, coverage, mutants and faults
+       passed, and figures equal to those of ``eco1-function``
 
 The first IHP run failed one bench run::
 
@@ -194,6 +199,10 @@ logic, which is what the faults are for. The faults were caught as follows::
 
    margin_off_by_one: caught by bench:run/test=trees: BENCH FAIL: result 21 (descriptor 21): expected fd4fd4fa8e876016, seen fd4fd4fa8e872016
    margin_signed: caught by bench:run/test=trees: BENCH FAIL: result 71 (descriptor 71): expected e00e00e00ffe4048, seen e00e00e00ffe0048
+   margin_unlocked: caught by bench:run/test=config: BENCH FAIL: write 0003: status 00, accepted 00000010
+
+The last line is from ``eco1-function-final``, and the other two are the same
+in both sky130 runs.
 
 The tie flag's path was timed on its own in the IHP netlist at
 slow_1p08V_125C, with ideal clocks and the project's IHP constraints (an
@@ -205,11 +214,6 @@ reaches the same flop at 2.108 ns.
 Open
 ----
 
-- The sky130 function run ``eco1-function`` was made before the bench fix
-  above and the new ``margin_unlocked`` patch. The bench fix lies in the
-  ``+clock_gates`` part, which only the IHP level runs, and ``eco1-ihp``
-  passed with it. A repeat of ``make eco1-function`` on commit ``e2b36db``
-  was started after ``eco1-ihp`` and its result is not in this record.
 - The layout ECO has not been run. The review's E2 (scan), E4 (filler and the
   new clock gate ``u_regs.u_margin_gate``) and E5 (frozen layers) belong to
   it, and the new paths have not been timed at ss on a sky130 database (E3).
