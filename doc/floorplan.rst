@@ -258,6 +258,23 @@ Pins
      - 20
      - under gap 2, met2
 
+Every port except the two clocks has a buffer at its pin, placed there by the
+resizer's port buffering before the electrical repair, so the wire inside the
+block is driven by a cell sized for it and the port sees one known load. The
+north and south ports reach the band through a 38.6 um gap between two banks.
+Each of them gets a second buffer at the gap's mouth, 12 um inside the band,
+and its pin buffer is a ``buf_8``, so the wire in the gap is one straight run
+of about 470 um between two buffers. Without it the resizer strings repeaters
+on the straight line over a bank, and legalizing drops them at the bank's
+edges, where the wire between them detours round the bank.
+
+The scan chains are cut into vertical slices of the band, one a chain, and
+each slice is walked in 20 um stripes from the north down. The last stripe runs
+towards the south pins, so each chain ends at the band's south edge on the
+side of its slice that faces the pins. In release 1.0 the chains ended at the
+north of their slices, and the three longest ``scan_out`` nets ran 1.27 mm to
+the pins (0.785 ns of slew at ss).
+
 Timing across the floorplan
 ---------------------------
 
@@ -323,6 +340,28 @@ pins.
 The node-word flops, feature select and address select therefore sit
 together under column 4 between the two tree banks.
 
+Slew repair at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write port of every line-buffer bank (``din0``, two ``addr0`` and two
+``addr1`` bits) sits on the bank's far edge, since the read ports face the
+band, and the writer's nets reach it round the bank through a gap and the
+channel. Such a net's route is about twice its pins' span, mostly on met1 and
+met2, and its extracted slew came out up to 60% over the global-route estimate
+in run ``pass7``. After the first global route the electrical repair runs
+with a 15% slew margin on every net, and then with a 30% margin (20% in the
+second round) on the nets whose global route is over 1.3 times their pins'
+half perimeter, about 1,000 of them. The other nets are held with
+``set_dont_touch`` during that pass. In release 1.0 a 30% margin on every net
+resized 10,169 cells and took cell area from 425,265 to 487,982 um2 at this
+stage. With no margin off the detours (run ``margins``), 75 pins were over the
+limit at the estimate and 652 after extraction, which is more than the ECO
+stage can repair by sizing. We also tried a buffer pair for every far-edge pin, one at the nearest
+gap's mouth and one at its foot in the channel (run ``crossings``). It made
+the gaps the bottleneck: wirelength rose 5%, some pairs detoured over 1.9 mm
+on met1, and 80 pins stayed over the limit at the estimate, against 75
+without it, so the flow does not use it.
+
 Repair on the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -339,7 +378,11 @@ for the liberty wire load of under 1 fF. In run ``pass7`` that put ``clkbuf_1``
 repeaters on up to 160 fF of wire, and the ECO check rejected the result.
 On run ``pass7``'s routed block this stage takes the slew pins from 50 to 6
 with setup at +0.138 ns and hold at +0.101 ns, and the check keeps it (Curacao-DFC
-run records, run eco-pass7).
+run records, run eco-pass7). In run ``pass8`` it took 82 pins to 1 and setup
+from +0.052 to +0.102 ns. The pin left had been under the limit before the
+ECO and went 3 ps over it when the incremental route moved its neighbours, so
+the stage now sizes for 0.48 ns, 4% under the limit, and restores the SDC's
+0.5 ns for its timing repair.
 
 Clocking
 --------
@@ -394,6 +437,21 @@ the bank. The bank clock passes one buffer where the capture flops pass two,
 so it leads them by about one buffer delay, and a bank that still leads by
 less than 0.1 ns is fed from one level higher. The tree has no non-default
 routing rule.
+
+The tree builder balances its bank tree against the deeper register tree with
+chains of ``clkbuf_16`` delay cells (``delaybuf_*``), strung from the branch
+point towards the centre of their loads, and the last cell of a chain drives
+whatever wire is left. In release 1.0 ``delaybuf_27_clk`` drove 2.4 mm to
+three bank leaves on both sides of the banks, 0.735 ns of slew at sign-off.
+After the bank step the flow finds every tree net over 0.45 ns at the
+estimate, groups its loads within 150 um of each other, and gives each group
+out of the driver's reach a ``clkbuf_16`` three tenths of the way to it. The
+extra stage costs less than the slow edge it removes, so the branch comes out
+slightly early, and nets under 0.45 ns are left alone, because splitters on
+the branching chains above the threshold registers made those registers late
+(1.18 ns of skew in a trial). The clock-net check of ``make check-own`` reports
+the worst slew on every net of both trees at ss and tt with each clock's
+insertion and skew, and holds every net to the 0.5 ns limit.
 
 The registers at the ports must lie within 0.5 ns of the mean arrival. They
 come out of this tree within 0.4 ns of it, and the ECO stage gives an early

@@ -142,6 +142,76 @@ not reached.
      - 0
      - 488,260 cells
      - run pass7
+   * - eco-pass7
+     - ca01bac
+     - ECO stage on pass7's routed block
+     - +0.138
+     - 0
+     - +0.101
+     - \-
+     - 0
+     - \-
+     - run eco-pass7
+   * - ihp-level
+     - 87b176e
+     - IHP level with its unplaced database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 510,330 (IHP)
+     - run ihp-level
+   * - flow_trial
+     - 3320984
+     - clock tree, probe route (regions along the data flow)
+     - -0.503 (tree)
+     - -6.09
+     - \-
+     - 4,326
+     - \-
+     - \-
+     - run flow_trial
+   * - crossings
+     - 764df2f
+     - global route (buffer pairs at the gaps)
+     - +0.041
+     - 0
+     - +0.081
+     - 0
+     - \-
+     - 443,629
+     - run pass8
+   * - margins
+     - 764df2f
+     - global route (no margin off the detours)
+     - +0.110
+     - 0
+     - +0.090
+     - 0
+     - \-
+     - 436,268
+     - run pass8
+   * - nomargin
+     - 764df2f
+     - ECO, full flow (no margin off the detours)
+     - +0.168
+     - 0
+     - +0.092
+     - 0
+     - \-
+     - 437,478 cells
+     - run pass8
+   * - pass8
+     - d0abade
+     - clean ``make signoff``, release 1.1
+     - +0.102 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.087
+     - 0
+     - 0
+     - 449,484 cells
+     - run pass8
 
 Run ``function`` is sign-off's own check of the RTL at ``95c3495``
 (``signoff run signoff/curacao_dfc.toml --only lock,design,bench,mutants,coverage``):
