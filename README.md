@@ -191,9 +191,9 @@ beside the flow through placement, then the floorplan check, the IHP timing
 script and `signoff run --early` on both levels, and ends with a line
 `ci: N passed, N failed`. CI places without timing-driven net weights
 (`PLACE_TIMING_DRIVEN=0`), which only the full flow needs: global placement
-then takes one minute instead of ten. On a clean clone of commit `8fb8fd8`
+then takes one minute instead of ten. On a clean clone of commit `2774a06`
 with `THREADS=4` and an empty `HOME`, on a machine that was also running a
-place-and-route run, `.ci/run` passed 6 of 6 steps in 13 minutes 10 seconds.
+place-and-route run, `.ci/run` passed 6 of 6 steps in 13 minutes 39 seconds.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis,
 floorplan, power grid, placement with scan, clock trees, global and detailed
