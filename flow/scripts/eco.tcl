@@ -189,11 +189,6 @@ proc next_size {master} {
   return ${family}_[lindex [lsort -integer -unique $sizes] 0]
 }
 
-# The slew repair aims 4% under the SDC's 0.5 ns. The incremental route moves
-# neighbouring nets, which raised one routed net's load by 20 fF in run eco-pass7, and
-# in run pass8 one pin ended 3 ps over the limit after it.
-set_max_transition 0.48 [current_design]
-
 set resized 0
 for {set round 0} {$round < 3} {incr round} {
   set changed 0
@@ -261,7 +256,6 @@ dict for {name cell} [slew_violations] {
   incr repeated
 }
 puts "eco: $repeated repeaters on routed paths"
-set_max_transition 0.5 [current_design]
 
 # Timing repair
 # Sizing alone, for the same reason.

@@ -27,9 +27,11 @@ global_route -congestion_report_file $out_dir/6_1_grt_congestion.rpt -verbose
 # Nets whose global route runs well over their pins' bounding box
 # Such a net goes around a bank, mostly on met1 and met2, and its extracted slew came
 # out up to 60% over the global-route estimate in run pass7, so these nets get a
-# margin of their own. Every other net gets a smaller one. A 30% margin on every net
-# resized 10,169 cells in run pass7, and no margin off the detours left 652 pins over
-# the limit after extraction in run margins, against 75 at the estimate.
+# margin of their own, 50% and then 40%, since two of them still ended at 0.50 and
+# 0.53 ns after the ECO with 30% and 20% (run pass9). Every other net gets a smaller
+# one. A 30% margin on every net resized 10,169 cells in run pass7, and no margin off
+# the detours left 652 pins over the limit after extraction in run margins, against 75
+# at the estimate.
 proc detour_nets {ratio} {
   set file $::out_dir/6_1_grt_detours.txt
   grt::write_segments $file
@@ -89,7 +91,7 @@ proc repair_electrical {margin detour_margin} {
 # round on the rerouted block catches the nets that the first one made. Its
 # repair_design alone strung clkbuf_1 repeaters along a critical wire (-0.188 ns in a
 # trial), so timing repair follows it too.
-foreach {round margin detour_margin} {1 15 30 2 15 20} {
+foreach {round margin detour_margin} {1 15 50 2 15 40} {
   estimate_parasitics -global_routing
   repair_electrical $margin $detour_margin
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap
