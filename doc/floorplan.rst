@@ -349,9 +349,11 @@ band, and the writer's nets reach it round the bank through a gap and the
 channel. Such a net's route is about twice its pins' span, mostly on met1 and
 met2, and its extracted slew came out up to 60% over the global-route estimate
 in run ``pass7``. After the first global route the electrical repair runs
-with a 15% slew margin on every net, and then with a 30% margin (20% in the
+with a 15% slew margin on every net, and then with a 50% margin (40% in the
 second round) on the nets whose global route is over 1.3 times their pins'
-half perimeter, about 1,000 of them. The other nets are held with
+half perimeter, about 1,000 of them. Release 1.1 (run ``pass8``) had 30% and
+20% there, and two write-bus nets of that setting ended at 0.50 and 0.53 ns
+after the ECO in run ``pass9``. The other nets are held with
 ``set_dont_touch`` during that pass. In release 1.0 a 30% margin on every net
 resized 10,169 cells and took cell area from 425,265 to 487,982 um2 at this
 stage. With no margin off the detours (run ``margins``), 75 pins were over the
@@ -380,9 +382,11 @@ On run ``pass7``'s routed block this stage takes the slew pins from 50 to 6
 with setup at +0.138 ns and hold at +0.101 ns, and the check keeps it (Curacao-DFC
 run records, run eco-pass7). In run ``pass8`` it took 82 pins to 1 and setup
 from +0.052 to +0.102 ns. The pin left had been under the limit before the
-ECO and went 3 ps over it when the incremental route moved its neighbours, so
-the stage now sizes for 0.48 ns, 4% under the limit, and restores the SDC's
-0.5 ns for its timing repair.
+ECO and went 3 ps over it when the incremental route moved its neighbours.
+Sizing for 0.48 ns instead (run ``pass9``) moved more of the block (53
+drivers upsized, 20 repeaters, 320 nets routed again) and left two write-bus
+pins over the limit, so the stage sizes for the SDC's 0.5 ns, and the
+write-bus nets get a larger margin at global route (above).
 
 Clocking
 --------

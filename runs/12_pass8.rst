@@ -319,8 +319,16 @@ It upsized 25 drivers and put 7 repeaters on routed paths (57 cells added,
 208 nets routed again). The one pin left, ``wire24511/A`` at 0.503 ns in
 sign-off's extraction, is a write-bus repeater whose net runs round bank 0,
 driven by a ``buf_12`` that the ECO did not touch because the net was under
-the limit before the ECO's incremental route moved its neighbours. The ECO
-now sizes for 0.48 ns (commit ``1b2c35b``), which is not in this run.
+the limit before the ECO's incremental route moved its neighbours.
+
+Run ``pass9`` repeated this run from a clean clone of commit ``1b2c35b``,
+whose ECO sized for 0.48 ns. Up to the ECO it gave the same figures (82 pins,
+setup +0.052 ns). Its ECO upsized 53 drivers and put 20 repeaters on routed
+paths (70 cells added, 320 nets routed again), and its check kept it with 2
+pins left, ``wire24395/A`` at 0.53 ns and ``wire24511/A`` at 0.50 ns in the
+flow's extraction, setup +0.122 ns. Both are write-bus nets round a bank. The
+run was stopped there, the 0.48 ns target was taken back, and the write-bus
+nets now get 50% and then 40% at global route (commit ``442eb7d``).
 
 IHP level
 ~~~~~~~~~
@@ -342,8 +350,8 @@ crossings, bench, coverage, gatesim (24 of 24), rtl, mutants (27 of 30, 19 of
 What failed or went unchecked
 -----------------------------
 
-* Electrical stays open on one pin at ss (0.503 ns). The ECO's 0.48 ns
-  target (commit ``1b2c35b``) came after this run and is not in it.
+* Electrical stays open on one pin at ss (0.503 ns). The larger write-bus
+  margin (commit ``442eb7d``) came after this run and is not in it.
 * The ``scan_in`` wires got longer with the new chain order (1,205 um at
   worst), under the slew limit.
 * Cell area is 449,484 um2, 3.5% over run ``pass5``'s 434,135 um2, from the

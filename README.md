@@ -118,8 +118,10 @@ Open:
 - Slew: one pin over 0.5 ns at ss, `wire24511/A` at 0.503 ns, a write-bus
   repeater whose net runs round bank 0. It was under the limit before the
   ECO and went over when the ECO's incremental route moved neighbouring
-  wires. The ECO now sizes for 0.48 ns (commit `1b2c35b`), which is not in
-  release 1.1.
+  wires. Sizing for 0.48 ns in the ECO (run `pass9`, commit `1b2c35b`) left
+  two such pins (0.50 and 0.53 ns) and was taken back. The write-bus nets now
+  get a 50% and then 40% slew margin at global route (commit `442eb7d`, after
+  release 1.1), and a clean run of it has not finished yet.
 - The `scan_in` wires got longer with the new chain order (longest 1,205 um,
   under the slew limit); chains that start and end at the south edge would
   shorten both ends.
