@@ -212,6 +212,16 @@ not reached.
      - 0
      - 449,484 cells
      - run pass8
+   * - pass9
+     - 1b2c35b
+     - ECO check, clean clone (ECO sized for 0.48 ns)
+     - +0.122
+     - 0
+     - +0.089
+     - 0
+     - \-
+     - \-
+     - run pass8
 
 Run ``function`` is sign-off's own check of the RTL at ``95c3495``
 (``signoff run signoff/curacao_dfc.toml --only lock,design,bench,mutants,coverage``):
