@@ -393,3 +393,48 @@ eco1-ihp: eco1-src
 	  -j 4 --out $(ECO1_SIGNOFF)/ihp | tee $(ECO1_SIGNOFF)/ihp.log
 
 eco1: eco1-function eco1-ihp
+
+# Engineering change 1, layout
+# The ECO starts from a copy of release 1.1's final database and netlist (ECO1_START),
+# which this folder does not build.
+ECO1_START ?= $(ECO1)/start
+ECO1_LAYOUT := $(ECO1)/layout
+ECO1_SYNTH := $(ECO1)/synth
+ECO1_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+ECO1_ENV := TOP=$(TOP) OUT_DIR=$(ECO1_LAYOUT) PLATFORM_DIR=$(PLATFORM) THREADS=$(THREADS) SDC_FILE=$(SDC) \
+  FLOW_SCRIPTS=$(abspath $(SCRIPTS)) QT_QPA_PLATFORM=offscreen
+
+.PHONY: eco1-synth eco1-diff eco1-layout eco1-timing
+
+# Synthesis of the patched copy with the project's own script
+eco1-synth: eco1-src
+	@mkdir -p $(ECO1_SYNTH)
+	cd $(ECO1_SRC) && KIT=sky130 TOP=$(TOP) PIXELS_PER_CYCLE=$(PIXELS_PER_CYCLE) OUT_DIR=$(abspath $(ECO1_SYNTH)) TMPDIR=/tmp \
+	  VERILOG_FILES="$$($(call design_files,design.json))" \
+	  $(TIME) yosys -c $(SCRIPTS)/synth.tcl > $(abspath $(ECO1_SYNTH))/1_synth.log 2>&1
+
+eco1-diff: eco1-synth
+	python3 eco/eco1_diff.py --old $(ECO1_START)/6_final.v --new $(ECO1_SYNTH)/1_synth.v --liberty $(ECO1_LIBERTY) \
+	  --tcl $(ECO1)/eco1_patch.tcl --report $(ECO1)/eco1_diff.rpt
+
+eco1-layout: eco1-diff
+	@mkdir -p $(ECO1_LAYOUT)
+	$(ECO1_ENV) ECO1_START_DB=$(ECO1_START)/6_final.odb ECO1_PATCH=$(ECO1)/eco1_patch.tcl \
+	  $(TIME) $(OPENROAD) eco/eco1_layout.tcl 2>&1 | tee $(ECO1_LAYOUT)/6_eco1.log
+
+# Both corners extracted and both modes timed, on the start and on the ECO's database
+eco1-timing:
+	for label in start eco1; do \
+	  db=$$([ $$label = start ] && echo $(ECO1_START)/6_final.odb || echo $(ECO1_LAYOUT)/6_eco1.odb); \
+	  for corner in $(CORNERS); do \
+	    EXTRACT_CORNER=$$corner EXTRACT_DB=$$db EXTRACT_SPEF=$(ECO1_LAYOUT)/$${label}_$$corner.spef \
+	      $(OPENROAD) $(SCRIPTS)/extract.tcl > $(ECO1_LAYOUT)/$${label}_$$corner.spef.log 2>&1 || exit 1; \
+	  done; \
+	  for mode in func shift; do \
+	    $(ECO1_ENV) ECO1_TIMING_DB=$$db ECO1_MODE=$$mode ECO1_LABEL=$$label ECO1_SDC=constraints/$(TOP).$$mode.sdc \
+	      ECO1_SPEF_DIR=$(ECO1_LAYOUT) $(OPENROAD) eco/eco1_timing.tcl > $(ECO1_LAYOUT)/$${label}_$$mode.log 2>&1 \
+	      || { tail -n 5 $(ECO1_LAYOUT)/$${label}_$$mode.log; exit 1; }; \
+	  done; \
+	done
+	grep -h -E '^(start|eco1) (func|shift) ' $(ECO1_LAYOUT)/*.rpt

@@ -46,6 +46,7 @@ set block [ord::get_db_block]
 # without a cycle of its own because it is open while its clock is low. Anything else,
 # an inverted output included, ends the trace as a fault.
 set lengths {}
+set chained {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -75,6 +76,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set pin [[$driver getMTerm] getName]
     if {[$inst findITerm SCD] ne "NULL" && $pin eq "Q"} {
       incr flops
+      if {[dict exists $chained [$inst getName]]} {
+        fail "flop [$inst getName] stands twice in the chains"
+      }
+      dict set chained [$inst getName] $chain
       set net [input_net $inst SCD]
     } elseif {[regexp {__dlxtn_\d+$} $cell] && $pin eq "Q"} {
       incr latches
@@ -89,3 +94,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths $flops
 }
 puts "lengths $lengths"
+
+# Every flop of the netlist in a chain
+# A flop that an ECO adds outside the chains leaves every chain intact, so the trace
+# alone would still pass.
+set outside {}
+set netlist_flops 0
+foreach inst [$block getInsts] {
+  set cell [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__s?e?df\w+_\d+$} $cell]} {
+    continue
+  }
+  incr netlist_flops
+  if {![dict exists $chained [$inst getName]]} {
+    lappend outside "[$inst getName] ($cell)"
+  }
+}
+puts "flops: [dict size $chained] in the chains, $netlist_flops in the netlist"
+if {[llength $outside]} {
+  fail "[llength $outside] flops of the netlist in no chain, first [lrange $outside 0 4]"
+}

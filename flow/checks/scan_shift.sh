@@ -27,7 +27,7 @@ mkdir -p "$out"
 
 # Chain lengths from the netlist itself
 NETLIST=$netlist timeout "$limit" openroad -no_init -no_splash -exit "$checks/scan_chains.tcl" > "$out/chains.log" 2>&1
-grep -E '^(chain|FAIL)' "$out/chains.log"
+grep -E '^(chain|flops|FAIL)' "$out/chains.log"
 lengths=$(sed -n 's/^lengths //p' "$out/chains.log")
 [ "$(wc -w <<< "$lengths")" -eq 8 ] || fail "chain lengths not found, see $out/chains.log"
 
