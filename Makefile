@@ -405,7 +405,7 @@ ECO1_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 ECO1_ENV := TOP=$(TOP) OUT_DIR=$(ECO1_LAYOUT) PLATFORM_DIR=$(PLATFORM) THREADS=$(THREADS) SDC_FILE=$(SDC) \
   FLOW_SCRIPTS=$(abspath $(SCRIPTS)) QT_QPA_PLATFORM=offscreen
 
-.PHONY: eco1-synth eco1-diff eco1-layout eco1-timing
+.PHONY: eco1-synth eco1-diff eco1-layout eco1-placed eco1-timing eco1-compare eco1-signoff
 
 # Synthesis of the patched copy with the project's own script
 eco1-synth: eco1-src
@@ -423,18 +423,42 @@ eco1-layout: eco1-diff
 	$(ECO1_ENV) ECO1_START_DB=$(ECO1_START)/6_final.odb ECO1_PATCH=$(ECO1)/eco1_patch.tcl \
 	  $(TIME) $(OPENROAD) eco/eco1_layout.tcl 2>&1 | tee $(ECO1_LAYOUT)/6_eco1.log
 
-# Both corners extracted and both modes timed, on the start and on the ECO's database
+# The placed database alone, before the route
+eco1-placed: eco1-diff
+	@mkdir -p $(ECO1_LAYOUT)
+	$(ECO1_ENV) ECO1_START_DB=$(ECO1_START)/6_final.odb ECO1_PATCH=$(ECO1)/eco1_patch.tcl ECO1_STOP=placed \
+	  $(TIME) $(OPENROAD) eco/eco1_layout.tcl 2>&1 | tee $(ECO1_LAYOUT)/6_eco1_placed.log
+
+# Both modes timed on the start and on the placed ECO, each with the placement estimate
 eco1-timing:
-	for label in start eco1; do \
-	  db=$$([ $$label = start ] && echo $(ECO1_START)/6_final.odb || echo $(ECO1_LAYOUT)/6_eco1.odb); \
-	  for corner in $(CORNERS); do \
-	    EXTRACT_CORNER=$$corner EXTRACT_DB=$$db EXTRACT_SPEF=$(ECO1_LAYOUT)/$${label}_$$corner.spef \
-	      $(OPENROAD) $(SCRIPTS)/extract.tcl > $(ECO1_LAYOUT)/$${label}_$$corner.spef.log 2>&1 || exit 1; \
-	  done; \
+	for label in start placed; do \
+	  db=$$([ $$label = start ] && echo $(ECO1_START)/6_final.odb || echo $(ECO1_LAYOUT)/6_eco1_placed.odb); \
 	  for mode in func shift; do \
 	    $(ECO1_ENV) ECO1_TIMING_DB=$$db ECO1_MODE=$$mode ECO1_LABEL=$$label ECO1_SDC=constraints/$(TOP).$$mode.sdc \
-	      ECO1_SPEF_DIR=$(ECO1_LAYOUT) $(OPENROAD) eco/eco1_timing.tcl > $(ECO1_LAYOUT)/$${label}_$$mode.log 2>&1 \
+	      $(OPENROAD) eco/eco1_timing.tcl > $(ECO1_LAYOUT)/$${label}_$$mode.log 2>&1 \
 	      || { tail -n 5 $(ECO1_LAYOUT)/$${label}_$$mode.log; exit 1; }; \
 	  done; \
 	done
-	grep -h -E '^(start|eco1) (func|shift) ' $(ECO1_LAYOUT)/*.rpt
+	grep -h -E '^(start|placed) (func|shift) ' $(ECO1_LAYOUT)/*.rpt
+
+# Cells and wires against release 1.1, and the sign-off configuration from them
+ECO1_DB ?= $(ECO1_LAYOUT)/6_eco1_placed.odb
+eco1-compare:
+	ECO1_DB=$(ECO1_DB) ECO1_DEF=$(ECO1_LAYOUT)/eco1.def $(OPENROAD) eco/eco1_def.tcl > $(ECO1_LAYOUT)/eco1_def.log 2>&1
+	python3 eco/eco1_compare.py --start $(ECO1_START)/6_final.def --eco $(ECO1_LAYOUT)/eco1.def \
+	  --changes $(ECO1_LAYOUT)/eco1_changes.txt --report $(ECO1_LAYOUT)/eco1_compare.rpt
+	python3 eco/eco1_signoff.py --compare $(ECO1_LAYOUT)/eco1_compare.rpt --changes $(ECO1_LAYOUT)/eco1_changes.txt \
+	  --out eco/curacao_dfc_eco1_layout.toml
+	signoff validate eco/curacao_dfc_eco1_layout.toml
+
+# Sign-off of the ECO in the patched copy, which sees the ECO's files under build/eco1
+ECO1_CHECKS ?= frozen,goals,placement
+eco1-signoff: eco1-src
+	mkdir -p $(ECO1_SRC)/build/eco1/start
+	ln -sf $(abspath $(ECO1_DB)) $(ECO1_SRC)/build/eco1/6_eco1.odb
+	ln -sf $(abspath $(ECO1_SYNTH))/1_synth.v $(ECO1_SRC)/build/eco1/1_synth.v
+	ln -sf $(abspath $(ECO1_START))/6_final.odb $(ECO1_SRC)/build/eco1/start/6_final.odb
+	ln -sfn $(abspath $(PLATFORM)) $(ECO1_SRC)/build/platform
+	@mkdir -p $(ECO1_SIGNOFF)
+	cd $(ECO1_SRC) && signoff run eco/curacao_dfc_eco1_layout.toml --only $(ECO1_CHECKS) -j 4 \
+	  --out $(ECO1_SIGNOFF)/layout | tee $(ECO1_SIGNOFF)/layout.log

@@ -490,13 +490,16 @@ while {[llength $work]} {
   lappend removed [$inst getName]
   odb::dbInst_destroy $inst
 }
+# Nets left with no pin are destroyed only after the incremental route, since the
+# router keeps them on its list of changed nets and crashed on a destroyed one.
+set empty_nets {}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     dict unset touched $name
   } elseif {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
     dict unset touched $name
-    odb::dbNet_destroy $net
+    lappend empty_nets $net
   }
 }
 puts "eco1: [llength $removed] dead cells removed"
@@ -685,6 +688,18 @@ if {[llength $npc]} {
 
 progress "filler replaced"
 
+# Placed database, before any wire changes, for the frozen check and timing on estimates
+write_db $out_dir/6_eco1_placed.odb
+write_verilog $out_dir/6_eco1_placed.v
+set figures [open $out_dir/eco1_changes.txt w]
+foreach name [dict keys $touched] {
+  puts $figures "net $name"
+}
+close $figures
+if {[info exists ::env(ECO1_STOP)] && $::env(ECO1_STOP) eq "placed"} {
+  exit
+}
+
 # Routing of the changed nets alone
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -700,14 +715,18 @@ puts $figures "cells_removed [llength $removed]"
 puts $figures "fillers_removed $taken"
 puts $figures "fillers_added $filled"
 puts $figures "nets_changed [dict size $touched]"
-foreach name $removed {
+foreach name [lsort -unique $removed] {
   puts $figures "removed $name"
 }
 foreach name [dict keys $touched] {
   puts $figures "net $name"
 }
 close $figures
-global_route -end_incremental
+global_route -end_incremental -verbose
+foreach net $empty_nets {
+  odb::dbNet_destroy $net
+}
+progress "global route done"
 
 set route_args [list -output_drc $out_dir/6_eco1_drc.rpt -output_maze $out_dir/6_eco1_maze.log \
   -droute_end_iter 64 -verbose 1]

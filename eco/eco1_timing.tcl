@@ -8,8 +8,13 @@ set label $::env(ECO1_LABEL)
 set ::clock_tree_built 1
 read_sdc $::env(ECO1_SDC)
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO1_SPEF_DIR)/${label}_$corner.spef
+# Extracted parasitics, or the placement estimate where no extraction is given
+if {[info exists ::env(ECO1_SPEF_DIR)] && $::env(ECO1_SPEF_DIR) ne ""} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(ECO1_SPEF_DIR)/${label}_$corner.spef
+  }
+} else {
+  estimate_parasitics -placement
 }
 
 utl::teeFileBegin $out_dir/${label}_$mode.rpt
@@ -34,15 +39,19 @@ report_checks -path_delay max -corner $slow_corner -group_path_count 1 -digits 3
 report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 1 -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
+utl::teeFileEnd
+
 # Power at the slow corner with the tool's default activity
 if {$mode eq "func"} {
   utl::teeStringBegin
   report_power -corner $slow_corner
   set power [utl::teeStringEnd]
-  puts $power
   if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power -> internal switching leakage total]} {
     fail "no total in report_power"
   }
+  set report [open $out_dir/${label}_$mode.rpt a]
+  puts $report $power
+  puts $report "$label $mode power_w $total"
+  close $report
   puts "$label $mode power_w $total"
 }
-utl::teeFileEnd
