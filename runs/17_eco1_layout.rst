@@ -45,6 +45,14 @@ Targets
        frozen,goals,placement -j 4`` in the patched copy, into
        ``build/eco1/signoff/layout``
 
+The synthesis and ``eco1_diff.py`` first ran by hand with the settings of
+``eco1-synth`` and ``eco1-diff``, and so did the route attempt (run
+``eco1-layout``). Run ``eco1-placed`` is the placed database from a copy of
+the script stopped before the route, followed by ``make eco1-compare``,
+``make eco1-signoff`` and ``make eco1-timing``. ``make eco1-placed`` then
+rebuilt the placed database from the patched sources, through synthesis and
+``eco1_diff.py``, with the figures below.
+
 Netlist change
 --------------
 
