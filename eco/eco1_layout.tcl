@@ -95,6 +95,12 @@ foreach entry $eco_cells {
     }
     set master sky130_fd_sc_hd__[dict get $scan_twins $family]_$drive
   }
+  # The new gate drives its 12 flops with no tree below it, so it takes size 4 instead
+  # of synthesis' size 1. At size 1 its flops ended 5.84 ns after the clock source,
+  # over the own clock-tree check's 5.5 ns.
+  if {$master eq "sky130_fd_sc_hd__sdlclkp_1"} {
+    set master sky130_fd_sc_hd__sdlclkp_4
+  }
   set lib_master [$db findMaster $master]
   if {$lib_master eq "NULL"} {
     fail "no master $master"
