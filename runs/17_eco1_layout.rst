@@ -134,7 +134,9 @@ chain 7 count in its length and never take a new flop. The new clock gate's
 ``CLK`` joins the leaf of the nearest existing clock gate, and its 12 flops
 hang on its ``GCLK``.
 
-The run's own lines (run ``eco1-layout``)::
+The run's own lines (run ``eco1-layout``, with the gate still at
+``sdlclkp_1``, which is why it placed two fill sites more than run
+``eco1-placed``)::
 
    eco1: 1360 cells placed, furthest 50.5 um from its fanin's mean
    eco1: u_regs.u_margin_gate.u_cell joins clock leaf clknet_leaf_7_clk of u_regs.g_scale\[1\].u_scale_gate.u_cell
@@ -199,7 +201,7 @@ Cells, nets and the frozen check
    * - cells resized, cells moved
      - 0, 0
    * - filler removed, filler added as ``ECO1_FILLER_*``
-     - 1,929, 3,299
+     - 1,929, 3,297
    * - nets given to the router
      - 2,032
 
@@ -235,10 +237,11 @@ list. It is counted in the table above instead. The clock gate and its 12
 flops are the clock tree's changes.
 
 ``make eco1-signoff`` then ran ``frozen``, ``goals`` and ``placement`` on the
-placed database with the committed configuration::
+placed database (with the gate at ``sdlclkp_4``) and the committed
+configuration. The target exits with sign-off's failure::
 
-   PASS  placement    4 of 4 items passed, 98 s
-   PASS  frozen       8 of 8 items passed, 149 s
+   PASS  placement    4 of 4 items passed, 96 s
+   PASS  frozen       8 of 8 items passed, 142 s
    ERROR goals        8 of 11 items passed, 0 s
    SIGNOFF FAIL curacao_dfc-eco1 (not signed off): 2 passed; failed: goals; ...
 
@@ -253,7 +256,7 @@ Timing, slew and power
 
 With no routed database, both databases were timed with the placement
 estimate for every net (``estimate_parasitics -placement``), in both modes,
-by ``eco/eco1_timing.tcl`` (run ``eco1-placed``). The start's figures here
+by ``make eco1-timing`` (run ``eco1-placed``). The start's figures here
 are not sign-off's, which were measured on extracted wires.
 
 .. list-table:: Placement estimate, start against placed ECO (run eco1-placed)
@@ -265,19 +268,19 @@ are not sign-off's, which were measured on extracted wires.
      - ECO, placed
    * - setup, func, ss_100C_1v60 (ns)
      - +0.003
-     - -6.904 (TNS -38.041)
+     - -6.904 (TNS -35.614)
    * - tie flag (``u_result.out_word[14]``), func, ss (ns)
      - +1.319
      - -6.654
    * - hold, func, ss and ff_n40C_1v95 (ns)
      - +0.227, +0.034
-     - -0.990, -0.291
+     - +0.189, +0.021
    * - setup and hold, shift, ss (ns)
      - +22.358, +0.227
-     - +22.358, -0.990
+     - +22.358, +0.189
    * - slew pins, capacitance pins
      - 0, 0
-     - 3,840, 123
+     - 3,840, 122
    * - power, func, ss, default activity (W)
      - 0.144
      - 0.145
@@ -288,10 +291,39 @@ netlist's loads, and nothing sizes them for the loads they meet here. Of the
 a ``nand2_1`` drives 91 fF in 1.69 ns, and the release 1.1 inverter at the
 cut point (``_36470_``, ``inv_1``) now drives 13 loads in 1.29 ns. The new
 part of the path costs about 7.7 ns, against the 1.3 ns of slack that the
-exact-tie flag had. The worst hold path runs from the reset synchronizer
-through the reset buffers, whose nets took the new flops' reset pins. The
-review's finding E3 (the new paths timed at ss on the patched database) is
+exact-tie flag had. With the gate still at ``sdlclkp_1`` the late
+``MARGIN`` clock also gave hold slack of -0.990 ns at ss, which the larger
+gate removed. The review's finding E3 (the new paths timed at ss on the patched database) is
 therefore run only on the estimate, and fails.
+
+Clock tree
+----------
+
+The project's own clock-tree check (``make check-clock-tree`` with
+``CHECK_DB`` on the placed database, placement parasitics) failed on the
+first placed ECO, where the new gate kept synthesis' ``sdlclkp_1``::
+
+   MISS: clk: 5.843 ns over CLK_INSERTION_LIMIT_NS = 5.500 ns
+   MISS: clk: 1.664 ns over CLK_SKEW_LIMIT_NS = 1.000 ns
+
+The gate drives its 12 flops with no tree below it, so the script now takes
+it at ``sdlclkp_4``. With that, on release 1.1 and on the placed ECO:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Database
+     - ``clk`` insertion, skew
+     - Result
+   * - release 1.1
+     - 4.18 to 4.69 ns, 0.51 ns
+     - ``PASS clock_tree``
+   * - placed ECO
+     - 4.18 to 4.93 ns, 0.75 ns
+     - ``PASS clock_tree``
+
+Sign-off's ``clocks`` check and the own clock-net check were not run.
 
 Scan check
 ----------
@@ -333,6 +365,6 @@ Not done
   a cut point whose function differs from its old twin only on states that
   none of the 12,288 vectors reached would go unseen, and only ``equiv``
   would catch it.
-- The clocks check and the own clock-tree and clock-net checks were not run
-  on the ECO.
+- Sign-off's ``clocks`` check and the own clock-net check were not run on the
+  ECO, and the own clock-tree check ran only with placement parasitics.
 - The own scan check's shift simulation was not run on the ECO netlist.
