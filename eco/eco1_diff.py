@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Netlist change of engineering change 1 against release 1.1's final netlist.
-
-Registers keep their names through synthesis and layout, so both netlists are simulated
-from the same register, macro and port values, and every net gets a signature. A register
-input or output port whose signature differs is changed. Its logic cone in the new netlist
-is copied, cut at nets whose signature some net of the old netlist has, so the copy holds
-only logic that the old netlist lacks. The result is a Tcl file for the layout ECO.
-"""
+"""Netlist change of engineering change 1 against release 1.1's final netlist, for the layout ECO."""
 
 import argparse
 import hashlib
@@ -594,8 +587,7 @@ def main():
                 if direction == "input":
                     connections.append(f"{pin} {tcl_net(map_net(net))}")
                 elif direction == "output":
-                    if net in net_map or any(net == n for n in net_map) or True:
-                        connections.append(f"{pin} {{new {{eco1_{net}}}}}")
+                    connections.append(f"{pin} {{new {{eco1_{net}}}}}")
             kind = "register" if name in added else "logic"
             new_name = name if name in added or info["sequential"] else "eco1_" + name
             out.write(f"  {{{{{new_name}}} {cell} {kind} {{{' '.join(connections)}}}}}\n")
