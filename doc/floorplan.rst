@@ -351,9 +351,10 @@ met2, and its extracted slew came out up to 60% over the global-route estimate
 in run ``pass7``. After the first global route the electrical repair runs
 with a 15% slew margin on every net, and then with a 50% margin (40% in the
 second round) on the nets whose global route is over 1.3 times their pins'
-half perimeter, about 1,000 of them. Release 1.1 (run ``pass8``) had 30% and
+half perimeter, about 1,000 of them. The first closing run (``pass8``) had 30% and
 20% there, and two write-bus nets of that setting ended at 0.50 and 0.53 ns
-after the ECO in run ``pass9``. The other nets are held with
+after the ECO in run ``pass9``. With 50% and 40% (run ``pass10``) the stage
+resized 4,113 cells and no pin ended over the limit at sign-off. The other nets are held with
 ``set_dont_touch`` during that pass. In release 1.0 a 30% margin on every net
 resized 10,169 cells and took cell area from 425,265 to 487,982 um2 at this
 stage. With no margin off the detours (run ``margins``), 75 pins were over the
@@ -386,7 +387,9 @@ ECO and went 3 ps over it when the incremental route moved its neighbours.
 Sizing for 0.48 ns instead (run ``pass9``) moved more of the block (53
 drivers upsized, 20 repeaters, 320 nets routed again) and left two write-bus
 pins over the limit, so the stage sizes for the SDC's 0.5 ns, and the
-write-bus nets get a larger margin at global route (above).
+write-bus nets get a larger margin at global route (above). With that margin
+(run ``pass10``) the stage took 104 pins to none and setup from -0.012 to
++0.145 ns.
 
 Clocking
 --------

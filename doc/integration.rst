@@ -8,8 +8,8 @@ joins the ring on its north edge and takes clock, resets and scan on its south
 edge. The ports and the ring protocol are specified in the Curacao-DFC
 interface, and the physical plan in the Curacao-DFC floorplan.
 
-The figures below come from run ``pass8`` (Curacao-DFC run records, run
-pass8), the release run of version 1.1, where a sentence or table names it,
+The figures below come from run ``pass10`` (Curacao-DFC run records, run
+pass10), the release run of version 1.1, where a sentence or table names it,
 and from run ``pass7`` (release 1.0) elsewhere. Release 1.1 added a buffer
 at every port pin and a mouth buffer for each north and south port, which
 moves the port timing by about one buffer delay, so the tables named
@@ -76,12 +76,12 @@ used a placed database with its clock tree, before routing.
 Hand-off checks on the final database
 -------------------------------------
 
-``make handoff`` ran on the final database of run ``pass8`` (Curacao-DFC run
-records, run pass8) and every check passed. The abstract's pins and straps
-are those of release 1.0, and the models came within 4 ps of flat timing on
-every port at ss_100C_1v60 (``ring_in_*`` setup) and within 2 ps at
-ff_n40C_1v95. The table gives run ``pass7``'s results, which pass8 repeated
-for the abstract and the layout.
+``make handoff`` ran on the final database of run ``pass10`` (Curacao-DFC
+run records, run pass10) and every check passed. The abstract's pins and
+straps are those of release 1.0, and the models came within 4 ps of flat
+timing on every port at ss_100C_1v60 and within 2 ps at ff_n40C_1v95. The
+table gives run ``pass7``'s results, which pass10 repeated for the abstract
+and the layout.
 
 .. list-table::
    :header-rows: 1

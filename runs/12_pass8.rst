@@ -1,5 +1,5 @@
-Run pass8: electrical closure and area
-======================================
+Run pass8: the first closing run
+================================
 
 Run ``pass8`` is ``make gds synth-ihp THREADS=8`` on a clean clone of commit
 ``1478cad`` beside a link to the locked limits, with an empty build
@@ -32,7 +32,7 @@ The sky130 level's one open item::
 The lock check passed (``PASS  lock  2 of 2``), since the clone sat beside a
 link to the locked limits, as CI's checkout does.
 
-.. list-table:: Sign-off figures, release 1.0 against release 1.1
+.. list-table:: Sign-off figures, release 1.0 against run pass8
    :header-rows: 1
 
    * - Figure

@@ -142,7 +142,7 @@ Figures
    :widths: 40 20 20 20
 
    * - Figure
-     - Release 1.1 (``pass7``)
+     - before the change (run ``pass7``, the RTL of release 1.1)
      - ``eco1-function``
      - ``eco1-ihp``
    * - Bench runs (sky130 level)

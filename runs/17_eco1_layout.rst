@@ -1,14 +1,15 @@
-Run eco1-layout: engineering change 1 on release 1.1's routed block
-==================================================================
+Run eco1-layout: engineering change 1 on a routed block of release 1.1
+=====================================================================
 
 Engineering change 1 adds the ``MARGIN`` register (12 flops behind the clock
 gate ``u_regs.u_margin_gate``) and the near-tie compare in the tree engine
-(run ``eco1-function``). This run puts the change into release 1.1's routed
-and filled database (commit ``d0abade``, run ``pass8``) as a layout ECO. No
-cell of release 1.1 moves, and only the nets that the change touches are
-given to the router. Everything ran on branch ``wt_eco1l`` at ``THREADS=4``,
-from a copy of run ``pass8``'s ``6_final.odb``, ``6_final.def`` and
-``6_final.v`` in ``build/eco1/start``.
+(run ``eco1-function``). This run puts the change into the routed and filled
+database of run ``pass8`` (commit ``d0abade``, the first closing run of
+release 1.1; the release itself is run ``pass10``) as a layout ECO. No start
+cell moves, and only the nets that the change touches are given to the
+router. Everything ran at commit ``2b1536f`` at ``THREADS=4``, from a copy
+of run ``pass8``'s ``6_final.odb``, ``6_final.def`` and ``6_final.v`` in
+``build/eco1/start``. It has to be repeated on run ``pass10``'s database.
 
 Targets
 -------

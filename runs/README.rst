@@ -204,7 +204,7 @@ not reached.
      - run pass8
    * - pass8
      - d0abade
-     - clean ``make signoff``, release 1.1
+     - clean ``make signoff``, first closing run (electrical open)
      - +0.102 (sign-off)
      - 0 (sign-off)
      - met (sign-off), +0.087
@@ -222,6 +222,16 @@ not reached.
      - \-
      - \-
      - run pass8
+   * - pass10
+     - 0c2bf07
+     - clean ``make signoff``, release 1.1
+     - +0.145 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.087
+     - 0
+     - 0
+     - 453,026 cells
+     - run pass10
 
 Run ``function`` is sign-off's own check of the RTL at ``95c3495``
 (``signoff run signoff/curacao_dfc.toml --only lock,design,bench,mutants,coverage``):

@@ -9,59 +9,61 @@ The block is placed and routed on sky130hd at 80 MHz with our own Yosys and
 OpenROAD flow, and synthesized on IHP SG13G2 as the reference. It is built
 with 8 pixels per cycle in the feature datapath.
 
-![Routed block](runs/final_pass8.png)
+![Routed block](runs/final_pass10.png)
 
-The picture shows run `pass8`, the release run of version 1.1 (commit
-`d0abade`): ten banks in two rows of five, the line-buffer pairs in columns 0
+The picture shows run `pass10`, the release run of version 1.1 (commit
+`0c2bf07`): ten banks in two rows of five, the line-buffer pairs in columns 0
 to 3, the tree banks in column 4, and the logic in the band between the rows.
 
 ## Targets and results
 
-Release 1.1 is **not signed off**. Its clean run `pass8` ends in **SIGNOFF
-OPEN** on the sky130 level: 29 of sign-off's checks pass, among them slack
-(setup and hold in both modes at every corner), clocks, DRC, LVS, antennas,
-routing, grid, IR drop, power, gate-level simulation, equivalence, rtl,
-crossings, bench, coverage, mutants, lock and record. One stays open on its
-pending row: one pin over the slew limit at ss, 0.503 ns against 0.5 ns. The
-IHP level ends in SIGNOFF OPEN with 13 checks passing (among them gatesim, equiv, rtl, structure, crossings, bench, coverage and mutants), and the checks that need a layout stand
-as rows that start with `tool:`, since the reference is synthesis only.
+Release 1.1 is **signed off on the sky130 level**. Its clean run `pass10` ends
+in **SIGNOFF PASS**: 30 of sign-off's checks pass, among them slack (setup
+and hold in both modes at every corner), clocks, electrical, DRC, LVS,
+antennas, routing, grid, IR drop, power, gate-level simulation, equivalence,
+rtl, crossings, bench, coverage, mutants, lock and record. The IHP level ends
+in SIGNOFF OPEN with 13 checks passing (among them gatesim, equiv, rtl,
+structure, crossings, bench, coverage and mutants), and the checks that need a
+layout stand as rows that start with `tool:`, since the reference is
+synthesis only.
 
 The block is flat, so sign-off's timing is its flat timing. Each figure below
-names the run that made it (records in `runs/`). Run `pass8` is `make gds
-synth-ihp` on a clean clone of `1478cad` beside a link to the locked limits,
-then `make signoff` and `make handoff` on `d0abade` in the same clone, where
-no stage was redone (`runs/12_pass8.rst`). Its figures are those of commit
-`d0abade`.
+names the run that made it (records in `runs/`). Run `pass10` is `make gds
+synth-ihp` on a clean clone of `442eb7d` beside a link to the locked limits,
+then `make signoff` and `make handoff` on `0c2bf07` in the same clone, where
+no stage was redone (`runs/18_pass10.rst`). Its figures are those of commit
+`0c2bf07`. The first closing run, `pass8` on `d0abade` (`runs/12_pass8.rst`),
+ended in SIGNOFF OPEN with one pin 3 ps over the slew limit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate | 1 blob per 48 cycles | 48 cycles | sign-off bench, `pass8` |
-| Blobs dropped at that rate | 0 | 0 | sign-off bench, `pass8` |
-| Descriptor-to-result latency | at most 96 cycles | 94 cycles | sign-off bench, `pass8` |
-| Mutants caught (sky130 level) | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, `pass8` |
-| Mutants caught (IHP level) | 85% | 27 of 30, 19 of 20 | sign-off mutants on the IHP level, `pass8` |
-| Coverage | 90% of lines and branches | 100% of lines, 429 of 430 branches | sign-off coverage, `pass8` |
-| Size | about 36,000 cells | 39,440 cells from synthesis | sign-off size, `pass8` |
-| Core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns met | +0.102 ns | sign-off slack, `pass8` |
-| Hold, worst over the corners (func) | met | +0.087 ns | sign-off slack, `pass8` |
-| Scan shift (20 MHz), setup and hold | met | met at every corner | sign-off slack, `pass8` |
-| Port registers against the mean clock arrival | 0.5 ns | within it at every corner | sign-off clocks, `pass8` |
-| Clock pin slew at tt | 150 ps | within it | sign-off clocks, `pass8` |
-| Slew at ss | 0.5 ns | **1 pin over** (0.503 ns at `wire24511/A`), none at tt | sign-off electrical, `pass8` |
-| Static IR drop | 3% per rail | passes (0.25%, 4.45 mV) | sign-off ir, `pass8` |
-| Power at the workload | (no limit) | 133.9 mW | sign-off power, `pass8` |
-| DRC, LVS, antennas, routing | clean | clean; LVS 10 of 10, antennas and routing clean | sign-off, `pass8` |
-| Register names against the RTL | every register matched | every register matched | sign-off rtl, `pass8` |
-| Cell area | (none; release 1.0 488,260 um2) | 449,484 um2 | sign-off size, `pass8` |
-| Outline | frozen 3,667.58 x 1,833.79 um | as frozen, 48.01% at the floorplan, 50.79% after routing | `make check-utilization`, `pass8` |
-| Clock tree (floorplan, Clocking) | `clk` skew 1.0 ns, banks ahead of their capture flops | `clk` skew 0.51 ns (4.18 to 4.69 ns at ss); banks ahead by at least 0.229 ns | `make check-clock-tree`, `pass8` |
-| Clock-tree nets | 0.5 ns at ss | 880 tree nets, worst 0.413 ns at ss and 0.277 ns at tt on the placement estimate | `make check-clock-nets`, `pass8` |
-| Scan chains | 8, equal within one flop | 584 x 7, 583 x 1, all shift | `make check-scan`, `pass8` |
-| Four-state reset run | no control output unknown | none unknown, from each of 16 power-up states of the reset synchronizer | `make check-xprop`, `pass8` |
-| Hand-off views | each checked | LEF, GDS and both timing models pass their checks; models within 4 ps of flat timing at ss | `make handoff`, `pass8` |
-| IHP reference at slow_1p08V_125C | meets 12.5 ns after synthesis | +4.856 ns | `make sta-ihp`, `pass8` |
-| IHP reference hold at fast_1p32V_m40C | reported | -0.242 ns (no hold repair before placement) | `make sta-ihp`, `pass8` |
-| IHP netlist runs the testbench | every run passes | all 24 gate-level items on the netlist | sign-off gatesim on the IHP level, `pass8` |
+| Sustained rate | 1 blob per 48 cycles | 48 cycles | sign-off bench, `pass10` |
+| Blobs dropped at that rate | 0 | 0 | sign-off bench, `pass10` |
+| Descriptor-to-result latency | at most 96 cycles | 94 cycles | sign-off bench, `pass10` |
+| Mutants caught (sky130 level) | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, `pass10` |
+| Mutants caught (IHP level) | 85% | 27 of 30, 19 of 20 | sign-off mutants on the IHP level, `pass10` |
+| Coverage | 90% of lines and branches | 100% of lines, 429 of 430 branches | sign-off coverage, `pass10` |
+| Size | about 36,000 cells | 39,440 cells from synthesis | sign-off size, `pass10` |
+| Core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns met | +0.145 ns | sign-off slack, `pass10` |
+| Hold, worst over the corners (func) | met | +0.087 ns | sign-off slack, `pass10` |
+| Scan shift (20 MHz), setup and hold | met | met at every corner | sign-off slack, `pass10` |
+| Port registers against the mean clock arrival | 0.5 ns | within it at every corner | sign-off clocks, `pass10` |
+| Clock pin slew at tt | 150 ps | within it | sign-off clocks, `pass10` |
+| Slew at ss | 0.5 ns | none over (worst 0.489 ns at a bank address pin), none at tt or ff | sign-off electrical, `pass10` |
+| Static IR drop | 3% per rail | passes (0.24%, 4.41 mV) | sign-off ir, `pass10` |
+| Power at the workload | (no limit) | 133.9 mW | sign-off power, `pass10` |
+| DRC, LVS, antennas, routing | clean | clean; LVS 10 of 10, antennas and routing clean | sign-off, `pass10` |
+| Register names against the RTL | every register matched | every register matched | sign-off rtl, `pass10` |
+| Cell area | (none; release 1.0 488,260 um2) | 453,026 um2 | sign-off size, `pass10` |
+| Outline | frozen 3,667.58 x 1,833.79 um | as frozen, 48.01% at the floorplan, 50.85% after routing | `make check-utilization`, `pass10` |
+| Clock tree (floorplan, Clocking) | `clk` skew 1.0 ns, banks ahead of their capture flops | `clk` skew 0.50 ns (4.18 to 4.68 ns at ss); banks ahead by at least 0.229 ns | `make check-clock-tree`, `pass10` |
+| Clock-tree nets | 0.5 ns at ss | 880 tree nets, worst 0.407 ns at ss and 0.273 ns at tt on the placement estimate | `make check-clock-nets`, `pass10` |
+| Scan chains | 8, equal within one flop | 584 x 7, 583 x 1, all shift | `make check-scan`, `pass10` |
+| Four-state reset run | no control output unknown | none unknown, from each of 16 power-up states of the reset synchronizer | `make check-xprop`, `pass10` |
+| Hand-off views | each checked | LEF, GDS and both timing models pass their checks; models within 4 ps of flat timing at ss and 2 ps at ff | `make handoff`, `pass10` |
+| IHP reference at slow_1p08V_125C | meets 12.5 ns after synthesis | +4.856 ns | `make sta-ihp`, `pass10` |
+| IHP reference hold at fast_1p32V_m40C | reported | -0.242 ns (no hold repair before placement) | `make sta-ihp`, `pass10` |
+| IHP netlist runs the testbench | every run passes | all 24 gate-level items on the netlist | sign-off gatesim on the IHP level, `pass10` |
 
 Figures in bold miss their limit; `signoff/pending` holds each with its cause.
 
@@ -82,32 +84,33 @@ utilization now follows the netlist:
 | Die | 3,667.58 | 1,833.79 | 6,725,571.5 |
 | Core | 3,647.34 | 1,811.52 | 6,607,229.4 |
 
-Utilization at the floorplan is 48.01% in run `pass8` (instances, banks and
+Utilization at the floorplan is 48.01% in run `pass10` (instances, banks and
 taps over the core; `make check-utilization`).
 
 ## Closed and open
 
-Closed in release 1.1, each with its figure in run `pass8` against release
+Closed in release 1.1, each with its figure in run `pass10` against release
 1.0 (run `pass7`):
 
+- Slew: no pin over 0.5 ns at any corner (50 at ss and 1 at tt in release
+  1.0, worst 0.785 ns). The classes and their fixes follow.
 - Sign-off target: `make signoff` creates `build/signoff`, and runs both
   levels and the own checks whatever the first verdict. On a clean checkout
   of release 1.0 it stopped at its first `tee`.
 - Scan-out wires: the chains end at the band's south edge on the side facing
   their pins, every port has a buffer at its pin, and each north and south
   port a second one at its gap's mouth. Longest net on a `scan_out` path
-  1,396 -> 498 um, and no port pin is over the slew limit (three were, worst
-  0.785 ns).
+  1,396 -> 491 um.
 - Clock tree: the tree builder's delay-cell net of 2.4 mm is split by
   `clkbuf_16` cells (0.735 ns at sign-off -> no tree pin over the limit),
-  with `clk` skew 0.70 -> 0.51 ns and a check of every tree net in `make check-own`.
-- Area and run time: the global-route slew repair keeps a 30% margin for the
-  nets that detour round a bank and 15% for the rest. Cells resized there
-  10,169 -> 3,767, cell area 488,260 -> 449,484 um2 (run `pass5` had
-  434,135), global route 31 -> 12.8 min.
+  with `clk` skew 0.70 -> 0.50 ns and a check of every tree net in `make check-own`.
+- Write-bus nets round the banks: at global route, nets whose route runs over
+  1.3 times their pins' span get a 50% and then 40% slew margin, and every
+  other net 15%. Cells resized there 10,169 -> 4,113, cell area 488,260 ->
+  453,026 um2 (run `pass5` had 434,135), global route 31 -> 12.8 min.
 - ECO stage: it sizes drivers on the extracted block and puts repeaters on
-  the routed detour. Its check keeps it now (82 -> 1 pin over the limit,
-  setup +0.052 -> +0.102 ns); in release 1.0 it was rejected.
+  the routed detour. Its check keeps it now (104 -> 0 pins over the limit,
+  setup -0.012 -> +0.145 ns); in release 1.0 it was rejected.
 - IHP level: a database of the synthesized netlist lets gatesim, equiv, rtl,
   structure and crossings judge the reference (run `ihp-level`).
 - Placement along the data flow was tried and is not adopted (run
@@ -115,23 +118,23 @@ Closed in release 1.1, each with its figure in run `pass8` against release
 
 Open:
 
-- Slew: one pin over 0.5 ns at ss, `wire24511/A` at 0.503 ns, a write-bus
-  repeater whose net runs round bank 0. It was under the limit before the
-  ECO and went over when the ECO's incremental route moved neighbouring
-  wires. Sizing for 0.48 ns in the ECO (run `pass9`, commit `1b2c35b`) left
-  two such pins (0.50 and 0.53 ns) and was taken back. The write-bus nets now
-  get a 50% and then 40% slew margin at global route (commit `442eb7d`, after
-  release 1.1), and a clean run of it has not finished yet.
-- The `scan_in` wires got longer with the new chain order (longest 1,205 um,
+- Cell area is 4.3% over run `pass5`'s, from the margins at global route. No
+  area recovery after repair was tried.
+- The routed block misses setup by 12 ps before the ECO, whose timing repair
+  recovers it (+0.145 ns).
+- The `scan_in` wires got longer with the new chain order (longest 1,208 um,
   under the slew limit); chains that start and end at the south edge would
   shorten both ends.
-- Cell area is 3.5% over run `pass5`'s, from the 15% margin at global route.
 - Engineering change 1 (the near-tie `MARGIN` register, for release 1.2):
   its function is a patch in `eco/` that `make eco1` applies to a copy of the
   sources and verifies on both levels (run `eco1-function`: bench, coverage,
   mutants and the change's three faults pass, IHP setup +4.854 ns at
-  slow_1p08V_125C). The layout ECO on release 1.1's routed block, its scan
-  splice and its sign-off configuration with the frozen items are not done.
+  slow_1p08V_125C). The layout ECO (`make eco1-placed`, run `eco1-layout`,
+  on run `pass8`'s database) places the 1,360 new cells with no start cell
+  moved, splices the 12 new flops into the chains and passes sign-off's
+  frozen and placement checks, but its detailed route did not finish, nothing
+  sizes the new cells (setup -6.9 ns on the estimate), and it has not been
+  repeated on release 1.1's own database.
 - The IHP level has no floorplan, supply nets or routing, so its layout and
   timing checks stay on `tool:` rows with the lines that sign-off printed;
   the stand-ins are `make sta-ihp` and `make early`. Its hold at the fast
@@ -139,30 +142,34 @@ Open:
 
 ## Release 1.1
 
-Release 1.1 is commit `d0abade`. Its clean `make signoff` (run `pass8`, a
+Release 1.1 is commit `0c2bf07`. Its clean `make signoff` (run `pass10`, a
 clean clone beside a link to the locked limits, every stage from the
-Makefile) gave SIGNOFF OPEN on the sky130 level with electrical alone open,
-and SIGNOFF OPEN with 13 checks passing on the IHP level. The figures above are that run's.
+Makefile) gave SIGNOFF PASS on the sky130 level and SIGNOFF OPEN with
+13 checks passing on the IHP level. The figures above are that run's. The
+first closing run, `pass8` on `d0abade`, ended with one write-bus pin 3 ps
+over the slew limit after the ECO, and run `pass9` (the ECO sizing for
+0.48 ns) with two; the larger margin for those nets at global route closed
+it.
 
-| Figure | Release 1.0 (`pass7`) | Release 1.1 (`pass8`) |
+| Figure | Release 1.0 (`pass7`) | Release 1.1 (`pass10`) |
 |---|---|---|
-| Pins over the slew limit at ss, at tt | 50, 1 | 1, 0 |
-| Worst slew at ss | 0.785 ns (`scan_out[7]`) | 0.503 ns (`wire24511/A`) |
-| Setup at ss, hold | +0.136, +0.057 ns | +0.102, +0.087 ns |
-| Cell area | 488,260 um2 | 449,484 um2 |
-| Buffers in the final database | 10,390 | 9,225 |
-| Cells resized by the global-route repair | 10,169 | 3,767 |
+| Sign-off verdict (sky130) | SIGNOFF OPEN (electrical) | SIGNOFF PASS |
+| Pins over the slew limit at ss, at tt | 50, 1 | 0, 0 |
+| Worst slew at ss | 0.785 ns (`scan_out[7]`) | under 0.5 ns |
+| Setup at ss, hold | +0.136, +0.057 ns | +0.145, +0.087 ns |
+| Cell area | 488,260 um2 | 453,026 um2 |
+| Buffers in the final database | 10,390 | 9,317 |
+| Cells resized by the global-route repair | 10,169 | 4,113 |
 | Global route | 31 min | 12.8 min |
-| Longest net on a `scan_out` path | 1,396 um | 498 um |
-| Worst clock-tree pin slew at sign-off | 0.735 ns | none over 0.5 ns |
-| ECO | rejected (50 -> 79 pins) | kept (82 -> 1 pin) |
+| Longest net on a `scan_out` path | 1,396 um | 491 um |
+| `clk` skew (own check) | 0.70 ns | 0.50 ns |
+| ECO | rejected (50 -> 79 pins) | kept (104 -> 0 pins) |
 | IHP checks passing | 7 | 13 |
 
 The rows still in `signoff/pending`:
 
 | Row | Reason |
 |---|---|
-| `curacao_dfc:electrical` | one pin at 0.503 ns at ss (above), with the three attempts that did not close it: a 30% margin on every net (`pass7`, 50 pins), no margin off the detours (`nomargin`, 51 after the ECO) and buffer pairs at the gaps (`crossings`, 80 pins at the global-route estimate) |
 | `curacao_dfc_ihp:` placement, macros (inside, overlap, supply), grid (nets, pins), routing (opens, rules), antenna | `tool:` the level's database is the unplaced synthesized netlist, with no core area, supply nets or routes |
 | `curacao_dfc_ihp:` power, ir, corners (run), parasitics, slack, clocks, electrical, sdc, constrained, exceptions | `tool:` the timing checks stop at extraction of the unplaced netlist (`RCX-0081`, no die area) |
 | `curacao_dfc_ihp:` drc, lvs | `tool:` the configuration has no GDS, since the reference is synthesis only |
@@ -202,8 +209,8 @@ floorplan, power grid, placement with scan, clock trees, global and detailed
 routing, the ECO on extracted parasitics and its check, filler and
 streaming), runs the sign-off command on both levels and then the own checks
 (`make check-own`: scan shift through every chain, four-state reset
-simulation, outline, clock tree, clock-tree nets, targets). In run `pass8` at
-8 threads the flow took 80 minutes, sign-off 37 and the own checks 9. `make handoff` writes the integration views under
+simulation, outline, clock tree, clock-tree nets, targets). In run `pass10`
+at 8 threads the flow took 74 minutes, sign-off 37 and the own checks 12. `make handoff` writes the integration views under
 `build/curacao_dfc/handoff/` and checks each one (see the integration notes).
 `make ring-chain` runs four blocks on one ring at RTL. `make
 compare-parasitics` times the worst routed paths on the extraction and on
