@@ -155,7 +155,7 @@ it.
 |---|---|---|
 | Sign-off verdict (sky130) | SIGNOFF OPEN (electrical) | SIGNOFF PASS |
 | Pins over the slew limit at ss, at tt | 50, 1 | 0, 0 |
-| Worst slew at ss | 0.785 ns (`scan_out[7]`) | under 0.5 ns |
+| Worst slew at ss | 0.785 ns (`scan_out[7]`) | 0.489 ns (a bank address pin) |
 | Setup at ss, hold | +0.136, +0.057 ns | +0.145, +0.087 ns |
 | Cell area | 488,260 um2 | 453,026 um2 |
 | Buffers in the final database | 10,390 | 9,317 |
@@ -200,9 +200,10 @@ beside the flow through placement, then the floorplan check, the IHP timing
 script and `signoff run --early` on both levels, and ends with a line
 `ci: N passed, N failed`. CI places without timing-driven net weights
 (`PLACE_TIMING_DRIVEN=0`), which only the full flow needs: global placement
-then takes one minute instead of ten. On a clean clone of commit `2774a06`
-with `THREADS=4` and an empty `HOME`, on a machine that was also running a
-place-and-route run, `.ci/run` passed 6 of 6 steps in 13 minutes 39 seconds.
+then takes one minute instead of ten. On a clean clone of commit `0c2bf07`
+(release 1.1) with `THREADS=4` and an empty `HOME`, on a machine that was
+also running sign-off, `.ci/run` passed 6 of 6 steps in 13 minutes 29
+seconds.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis,
 floorplan, power grid, placement with scan, clock trees, global and detailed
