@@ -127,8 +127,9 @@ Open:
   shorten both ends.
 - Engineering change 1 (the near-tie `MARGIN` register, for release 1.2):
   its function is a patch in `eco/` that `make eco1` applies to a copy of the
-  sources and verifies on both levels (run `eco1-function`: bench, coverage,
-  mutants and the change's three faults pass, IHP setup +4.854 ns at
+  sources and verifies on both levels (runs `eco1-function` and `eco1-ihp`:
+  bench, coverage, mutants and the change's three faults pass, latency 95
+  cycles with the tie flag one cycle after the argmax, IHP setup +4.569 ns at
   slow_1p08V_125C). The layout ECO (`make eco1-placed`, run `eco1-layout`,
   on run `pass8`'s database) places the 1,360 new cells with no start cell
   moved, splices the 12 new flops into the chains and passes sign-off's
