@@ -101,7 +101,7 @@ targets have not changed since.
 Runs
 ----
 
-Three runs were made on branch ``wt_f95``, each at ``-j 4``:
+Four runs were made on branch ``wt_f95``, each at ``-j 4``:
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +125,13 @@ Three runs were made on branch ``wt_f95``, each at ``-j 4``:
      - ``make eco1-function THREADS=4`` on its own: LOCK PASS, then SIGNOFF
        PARTIAL with design, bench, coverage, mutants and faults passed, and
        figures equal to those of ``eco1-function-rtl``
+   * - ``eco1-ihp-final``
+     - commit ``c04c548``
+     - ``make eco1-ihp THREADS=4`` on its own: the same netlist as
+       ``eco1-ihp`` (byte for byte), the same ``sta-ihp`` figures, then
+       SIGNOFF PARTIAL with the same checks and figures
 
-The two commits differ only in the patch's documents, so ``eco1-ihp`` holds
-for the committed patch as well.
+The two commits differ only in the patch's documents.
 
 The first version, superseded
 -----------------------------
