@@ -356,7 +356,7 @@ ECO1 := $(BUILD)/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_SIGNOFF := $(abspath $(ECO1))/signoff
 ECO1_PATCH := eco/curacao_dfc_eco1.patch
-ECO1_COPY := Makefile design.json designs rtl tb tests model doc signoff constraints flow eco
+ECO1_COPY := Makefile design.json designs rtl tb tests model doc signoff constraints flow eco runs
 
 .PHONY: eco1-src eco1-model eco1-function eco1-ihp eco1
 
@@ -395,17 +395,24 @@ eco1-ihp: eco1-src
 eco1: eco1-function eco1-ihp
 
 # Engineering change 1, layout
-# The ECO starts from a copy of release 1.1's final database and netlist (ECO1_START),
-# which this folder does not build.
-ECO1_START ?= $(ECO1)/start
+# The ECO starts from release 1.1's final database, netlist and DEF, which the targets above
+# build. ECO1_START may name a folder with a copy of them instead.
+ECO1_START ?= $(OUT)
 ECO1_LAYOUT := $(ECO1)/layout
 ECO1_SYNTH := $(ECO1)/synth
 ECO1_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
-ECO1_ENV := TOP=$(TOP) OUT_DIR=$(ECO1_LAYOUT) PLATFORM_DIR=$(PLATFORM) THREADS=$(THREADS) SDC_FILE=$(SDC) \
-  FLOW_SCRIPTS=$(abspath $(SCRIPTS)) QT_QPA_PLATFORM=offscreen
+ECO1_THREADS ?= 8
+ECO1_ENV := TOP=$(TOP) OUT_DIR=$(ECO1_LAYOUT) PLATFORM_DIR=$(PLATFORM) THREADS=$(ECO1_THREADS) SDC_FILE=$(SDC) \
+  FLOW_SCRIPTS=$(abspath $(SCRIPTS)) ECO1_SCRIPTS=$(abspath eco) QT_QPA_PLATFORM=offscreen
 
-.PHONY: eco1-synth eco1-diff eco1-layout eco1-placed eco1-timing eco1-compare eco1-signoff
+.PHONY: eco1-start eco1-synth eco1-diff eco1-layout eco1-placed eco1-timing eco1-gds eco1-compare eco1-plan \
+  eco1-picture eco1-signoff eco1-all
+
+eco1-start:
+ifeq ($(ECO1_START),$(OUT))
+	$(MAKE) $(OUT)/6_final.gds
+endif
 
 # Synthesis of the patched copy with the project's own script
 eco1-synth: eco1-src
@@ -414,7 +421,7 @@ eco1-synth: eco1-src
 	  VERILOG_FILES="$$($(call design_files,design.json))" \
 	  $(TIME) yosys -c $(SCRIPTS)/synth.tcl > $(abspath $(ECO1_SYNTH))/1_synth.log 2>&1
 
-eco1-diff: eco1-synth
+eco1-diff: eco1-synth eco1-start
 	python3 eco/eco1_diff.py --old $(ECO1_START)/6_final.v --new $(ECO1_SYNTH)/1_synth.v --liberty $(ECO1_LIBERTY) \
 	  --tcl $(ECO1)/eco1_patch.tcl --report $(ECO1)/eco1_diff.rpt
 
@@ -441,24 +448,47 @@ eco1-timing:
 	done
 	grep -h -E '^(start|placed) (func|shift) ' $(ECO1_LAYOUT)/*.rpt
 
-# Cells and wires against release 1.1, and the sign-off configuration from them
-ECO1_DB ?= $(ECO1_LAYOUT)/6_eco1_placed.odb
+# DEF and GDS of the routed ECO
+eco1-gds:
+	ECO1_DB=$(ECO1_LAYOUT)/6_eco1.odb ECO1_DEF=$(ECO1_LAYOUT)/6_eco1.def $(OPENROAD) eco/eco1_def.tcl \
+	  > $(ECO1_LAYOUT)/6_eco1_def.log 2>&1 || { tail -n 5 $(ECO1_LAYOUT)/6_eco1_def.log; exit 1; }
+	klayout -zz -r $(SCRIPTS)/stream.py -rd def_file=$(ECO1_LAYOUT)/6_eco1.def -rd top=$(TOP) \
+	    -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" \
+	    -rd tech_file=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt -rd out=$(ECO1_LAYOUT)/6_eco1.gds \
+	    2>&1 | tee $(ECO1_LAYOUT)/6_eco1_stream.log
+	grep -q '^stream: .* written' $(ECO1_LAYOUT)/6_eco1_stream.log
+
+# Cells and wires against release 1.1
+ECO1_DB ?= $(ECO1_LAYOUT)/6_eco1.odb
 eco1-compare:
 	ECO1_DB=$(ECO1_DB) ECO1_DEF=$(ECO1_LAYOUT)/eco1.def $(OPENROAD) eco/eco1_def.tcl > $(ECO1_LAYOUT)/eco1_def.log 2>&1
 	python3 eco/eco1_compare.py --start $(ECO1_START)/6_final.def --eco $(ECO1_LAYOUT)/eco1.def \
 	  --changes $(ECO1_LAYOUT)/eco1_changes.txt --report $(ECO1_LAYOUT)/eco1_compare.rpt
+
+# The sign-off configuration, whose goals are the figures of a trial run of the ECO
+eco1-plan: eco1-compare
 	python3 eco/eco1_signoff.py --compare $(ECO1_LAYOUT)/eco1_compare.rpt --changes $(ECO1_LAYOUT)/eco1_changes.txt \
 	  --out eco/curacao_dfc_eco1_layout.toml
 	signoff validate eco/curacao_dfc_eco1_layout.toml
 
+# Picture of the routed ECO with its new cells highlighted
+eco1-picture:
+	ECO1_DB=$(ECO1_DB) ECO1_BOXES=$(ECO1_LAYOUT)/eco1_boxes.txt ECO1_PICTURE=$(ECO1_LAYOUT)/6_eco1.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/eco1_picture.tcl > $(ECO1_LAYOUT)/6_eco1_picture.log 2>&1 \
+	  || { tail -n 5 $(ECO1_LAYOUT)/6_eco1_picture.log; exit 1; }
+
 # Sign-off of the ECO in the patched copy, which sees the ECO's files under build/eco1
-ECO1_CHECKS ?= frozen,goals,placement
+ECO1_CHECKS ?=
 eco1-signoff: eco1-src
 	mkdir -p $(ECO1_SRC)/build/eco1/start
 	ln -sf $(abspath $(ECO1_DB)) $(ECO1_SRC)/build/eco1/6_eco1.odb
+	ln -sf $(abspath $(ECO1_LAYOUT))/6_eco1.gds $(ECO1_SRC)/build/eco1/6_eco1.gds
 	ln -sf $(abspath $(ECO1_SYNTH))/1_synth.v $(ECO1_SRC)/build/eco1/1_synth.v
 	ln -sf $(abspath $(ECO1_START))/6_final.odb $(ECO1_SRC)/build/eco1/start/6_final.odb
 	ln -sfn $(abspath $(PLATFORM)) $(ECO1_SRC)/build/platform
 	@mkdir -p $(ECO1_SIGNOFF)
-	cd $(ECO1_SRC) && signoff run eco/curacao_dfc_eco1_layout.toml --only $(ECO1_CHECKS) -j 4 \
-	  --out $(ECO1_SIGNOFF)/layout | tee $(ECO1_SIGNOFF)/layout.log
+	cd $(ECO1_SRC) && signoff run eco/curacao_dfc_eco1_layout.toml $(if $(ECO1_CHECKS),--only $(ECO1_CHECKS)) -j 4 \
+	  --out $(ECO1_SIGNOFF)/layout > $(ECO1_SIGNOFF)/layout.log 2>&1; status=$$?; cat $(ECO1_SIGNOFF)/layout.log; exit $$status
+
+# The whole change on release 1.1: function, IHP reference, layout, comparison, sign-off
+eco1-all: eco1 eco1-layout eco1-gds eco1-compare eco1-picture eco1-signoff

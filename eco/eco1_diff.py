@@ -468,6 +468,9 @@ def main():
             stack.pop()
         return tainted[net]
 
+    # Register inputs and ports are compared on a second, independent set of values too,
+    # since an address decode can differ on states that the first set seldom reaches.
+    old_second, new_second = second_signatures(old, new, library, fixed, aliases)
     changed = []
     for key, net in sorted(new_inputs.items()):
         name, pin = key
@@ -476,7 +479,8 @@ def main():
         old_key = (aliases.get(name, name), pin)
         if old_key not in old_inputs:
             fail(f"{name}/{pin} is not in the old netlist")
-        if taint_of(net) or new_values[net] != old_values[old_inputs[old_key]]:
+        if taint_of(net) or new_values[net] != old_values[old_inputs[old_key]] \
+                or new_second[net] != old_second[old_inputs[old_key]]:
             changed.append(key)
     changed = [(name, None) for name in added] + changed
     missing = sorted(old_registers - {name for name, _ in new_inputs} - set(aliases.values())
@@ -485,26 +489,32 @@ def main():
     for bit, (direction, net) in sorted(new.port_bits.items()):
         if direction != "output" or bit.startswith("scan_out"):
             continue
-        if taint_of(net) or new_values[net] != old_values[old.port_bits[bit][1]]:
+        if taint_of(net) or new_values[net] != old_values[old.port_bits[bit][1]] \
+                or new_second[net] != old_second[old.port_bits[bit][1]]:
             changed.append(("port", bit))
 
     # Old nets by signature. Clock nets and almost constant nets are never cut points.
+    # A cut point must also match on a second, independent set of values, since a decode
+    # that the first set never reaches would otherwise pass for an old net.
     index = defaultdict(list)
     for net, value in old_values.items():
         if net.startswith("1'b") or value in clock_values:
             continue
         ones = bin(value).count("1")
         if MIN_ONES <= ones <= WIDTH - MIN_ONES:
-            index[value].append(net)
+            index[(value, old_second.get(net))].append(net)
 
     def old_candidates(net):
         # Nets of matched old cells first, then buffered copies
-        found = index.get(new_values[net], [])
+        found = index.get((new_values[net], new_second.get(net)), [])
         plain = [n for n in found if n in old.drivers and not re.search(
             r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)", old.instances[old.drivers[n][0]][0])]
         return plain + [n for n in found if n not in plain]
 
     # Cone copy
+    # A cut point that the recheck below finds different is refused, and the copy is made
+    # again with its cone copied instead.
+    refused = set()
     copied = {}
     net_map = {}
     cuts = {}
@@ -532,7 +542,7 @@ def main():
             result = ("old", [old.instances[name][1][pin]])
         else:
             candidates = old_candidates(net)
-            if candidates and net not in new_states and not taint_of(net):
+            if candidates and net not in new_states and not taint_of(net) and net not in refused:
                 cuts[net] = candidates
                 result = ("old", candidates)
             else:
@@ -555,15 +565,37 @@ def main():
                 map_net(net)
         copied[name] = True
 
-    for name in added:
-        copy(name)
-    for key in changed:
-        if key[1] is None:
-            continue
-        if key[0] == "port":
-            map_net(new.port_bits[key[1]][1])
-        else:
-            map_net(new_inputs[key])
+    for attempt in range(1, 17):
+        copied = {}
+        net_map = {}
+        cuts = {}
+        for name in added:
+            copy(name)
+        for key in changed:
+            if key[1] is None:
+                continue
+            if key[0] == "port":
+                map_net(new.port_bits[key[1]][1])
+            else:
+                map_net(new_inputs[key])
+
+        # Check: the old netlist with the patch applied against the new one
+        try:
+            patched_count = check_patch(old, new, library, copied, net_map, changed, added, new_inputs, aliases)
+            break
+        except Mismatch as error:
+            where = f"{error.key[0]}/{error.key[1]}"
+            if error.cuts:
+                refused.update(error.cuts)
+                print(f"eco1_diff: recheck differs at {where}, cut points refused: {' '.join(error.cuts)}")
+            elif error.key not in changed and error.key in new_inputs:
+                # An input that both signatures took as unchanged differs on the recheck
+                changed.append(error.key)
+                print(f"eco1_diff: recheck differs at {where}, which is now taken as changed")
+            else:
+                fail(f"patched netlist differs from the new one at {where}; {error.detail}")
+    else:
+        fail("the recheck still differs after 16 copies")
 
     def tcl_net(ref):
         kind, value = ref
@@ -600,9 +632,6 @@ def main():
                 out.write(f"  {{pin {{{aliases.get(key[0], key[0])}}} {key[1]} {tcl_net(map_net(new_inputs[key]))}}}\n")
         out.write("}\n")
 
-    # Check: the old netlist with the patch applied against the new one
-    patched_count = check_patch(old, new, library, copied, net_map, changed, added, new_inputs, aliases)
-
     logic = [n for n in copied if n not in added]
     coverage = {}
     for name in added:
@@ -637,6 +666,31 @@ def main():
           f"{len([k for k in changed if k[0] not in added])} pins changed, {len(cuts)} cut points, {len(missing)} registers missing")
     if missing:
         fail(f"{len(missing)} registers of release 1.1 are missing from the new netlist")
+
+
+class Mismatch(Exception):
+    def __init__(self, key, cuts, detail):
+        super().__init__(f"{key[0]}/{key[1]}")
+        self.key = key
+        self.cuts = cuts
+        self.detail = detail
+
+
+def second_signatures(old, new, library, fixed, aliases):
+    """Signatures of both netlists from a second, independent set of values."""
+    global random_value
+    original = random_value
+
+    def reseeded(key):
+        return original("second:" + key)
+
+    random_value = reseeded
+    try:
+        old_values, _ = simulate(old, library, fixed)
+        new_values, _ = simulate(new, library, fixed, aliases)
+        return old_values, new_values
+    finally:
+        random_value = original
 
 
 def check_patch(old, new, library, copied, net_map, changed, added, new_inputs, aliases):
@@ -693,6 +747,34 @@ def check_patch(old, new, library, copied, net_map, changed, added, new_inputs, 
         fixed = {"test_mode": 0}
         patched_values, _ = simulate(patched, library, fixed)
         new_values, _ = simulate(new, library, fixed, aliases)
+        def first_differences(net):
+            # Mapped nets in the new cone whose values differ while their own inputs agree
+            found = []
+            seen = set()
+            stack = [net]
+            while stack:
+                top = stack.pop()
+                if top in seen:
+                    continue
+                seen.add(top)
+                if top in net_map:
+                    mapped = resolve(net_map[top])
+                    if mapped in patched_values and patched_values[mapped] == new_values.get(top):
+                        continue
+                    if net_map[top][0] != "new":
+                        found.append((top, "cut"))
+                        continue
+                driver = new.drivers.get(top)
+                if driver is None:
+                    found.append((top, "no driver"))
+                    continue
+                cell, pins = new.instances[driver[0]]
+                if library[cell]["sequential"]:
+                    found.append((top, "register"))
+                    continue
+                stack.extend(n for p, n in pins.items() if library[cell]["pins"].get(p, {}).get("direction") == "input")
+            return found
+
         count = 0
         patched_inputs = sequential_inputs(patched, library)
         for key, net in new_inputs.items():
@@ -701,7 +783,9 @@ def check_patch(old, new, library, copied, net_map, changed, added, new_inputs, 
             if target is None or target not in patched_inputs:
                 fail(f"patched netlist lacks {key[0]}/{key[1]}")
             if patched_values[patched_inputs[target]] != new_values[net]:
-                fail(f"patched netlist differs from the new one at {key[0]}/{key[1]}")
+                found = first_differences(net)
+                raise Mismatch(key, [n for n, kind in found if kind == "cut"],
+                               ", ".join(f"{n} ({kind})" for n, kind in found[:6]) or "no mapped net differs")
             count += 1
         for bit, (direction, net) in new.port_bits.items():
             if direction == "output" and not bit.startswith("scan_out"):

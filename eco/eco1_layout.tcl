@@ -152,12 +152,61 @@ proc input_location {ref} {
   return ""
 }
 
-# Clock gates of release 1.1, for the new gate's leaf
-set old_gates {}
-foreach inst [$block getInsts] {
-  if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![dict exists $new_cells [$inst getName]]} {
-    lappend old_gates $inst
+# Clock leaves of release 1.1
+# A leaf is ungated when its driver reaches the clock port through clock buffers and
+# inverters alone. Each ungated leaf is kept with the registers that it clocks.
+set leaf_root {}
+proc root_of {net} {
+  if {[dict exists $::leaf_root [$net getName]]} {
+    return [dict get $::leaf_root [$net getName]]
   }
+  set root ""
+  if {[llength [$net getBTerms]]} {
+    set root [[lindex [$net getBTerms] 0] getName]
+  } else {
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+      set inst [$driver getInst]
+      if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+)_\d+$} [[$inst getMaster] getName]]} {
+        set input [[$inst findITerm A] getNet]
+        if {$input ne "NULL"} {
+          set root [root_of $input]
+        }
+      }
+    }
+  }
+  dict set ::leaf_root [$net getName] $root
+  return $root
+}
+set leaf_sinks {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [dict exists $new_cells [$inst getName]]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set root [root_of $net]
+  if {$root ne ""} {
+    dict lappend leaf_sinks $root [list [centre_of $inst] $net]
+  }
+}
+proc nearest_leaf {port point} {
+  if {![dict exists $::leaf_sinks $port]} {
+    fail "no ungated leaf of $port"
+  }
+  set best ""
+  foreach sink [dict get $::leaf_sinks $port] {
+    lassign $sink location net
+    set cost [distance $location $point]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
 }
 
 set pending [dict keys $new_cells]
@@ -168,7 +217,13 @@ while {[llength $pending]} {
     lassign [dict get $new_cells $name] inst kind connections
     set points {}
     set waiting 0
-    foreach {pin ref} $connections {
+    # A register behind a new clock gate goes next to its gate, so that the gate's net
+    # stays short
+    set inputs $connections
+    if {[dict exists $connections CLK] && [lindex [dict get $connections CLK] 0] eq "new"} {
+      set inputs [list CLK [dict get $connections CLK]]
+    }
+    foreach {pin ref} $inputs {
       set mterm [[$inst findITerm $pin] getMTerm]
       if {[$mterm getIoType] ne "INPUT" || [lindex $ref 0] eq "clock"} {
         continue
@@ -324,34 +379,28 @@ proc take_space {x y width} {
 
 progress "free space mapped"
 
-# Placement
-# Every cell of release 1.1 is LOCKED while the new cells go in, and PLACED again after.
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set moved_from_target 0
-foreach name [dict keys $new_cells] {
-  set inst [lindex [dict get $new_cells $name] 0]
+# Provisional placement
+# Each new cell first stands at its target, snapped to the nearest row, so the new
+# logic can be sized on the placement estimate before it is legalized.
+proc place_near {inst point} {
+  lassign $point px py
+  set count [llength $::free_rows]
+  set index [expr {max(0, min($count - 1, ($py - $::first_row_y) / $::row_height))}]
+  set y [lindex $::free_rows $index]
+  set row [lindex [dict get $::row_by_y $y] 3]
+  set box [$row getBBox]
   set width [[$inst getMaster] getWidth]
-  set spot [find_space [dict get $target $name] $width]
-  if {$spot eq ""} {
-    fail "no free space for $name"
-  }
-  lassign $spot x y
-  take_space [expr {$x - $site_width}] $y [expr {$width + 2 * $site_width}]
-  $inst setOrient [lindex [dict get $row_by_y $y] 2]
+  set x [expr {max([$box xMin], min([$box xMax] - $width, $px - $width / 2))}]
+  set x [expr {[$box xMin] + (($x - [$box xMin]) / $::site_width) * $::site_width}]
+  $inst setOrient [$row getOrient]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set moved_from_target [expr {max($moved_from_target, [distance [centre_of $inst] [dict get $target $name]])}]
 }
-puts [format "eco1: %d cells placed, furthest %.1f um from its fanin's mean" [dict size $new_cells] \
-        [expr {$moved_from_target / double($dbu)}]]
+foreach name [dict keys $new_cells] {
+  place_near [lindex [dict get $new_cells $name] 0] [dict get $target $name]
+}
 
-progress "cells placed"
+progress "cells at their targets"
 
 # Old nets
 # Where several old nets carry the same signal (a buffered copy), the one whose driver
@@ -394,17 +443,10 @@ dict for {name entry} $new_cells {
         }
       }
       clock {
-        # The new gate joins the leaf of the nearest existing clock gate
-        set nearest ""
-        foreach gate $old_gates {
-          set cost [distance [centre_of $gate] [centre_of $inst]]
-          if {$nearest eq "" || $cost < $best} {
-            set nearest $gate
-            set best $cost
-          }
-        }
-        set net [[$nearest findITerm CLK] getNet]
-        puts "eco1: $name joins clock leaf [$net getName] of [$nearest getName]"
+        # A new clock pin joins the leaf of the nearest register of release 1.1 that
+        # the port's tree reaches through buffers alone
+        set net [nearest_leaf $value [centre_of $inst]]
+        puts "eco1: $name/$pin joins clock leaf [$net getName]"
       }
       const {
         fail "constant input on $name/$pin"
@@ -419,6 +461,7 @@ dict for {name entry} $new_cells {
 }
 
 # Changed register inputs
+set reconnected {}
 foreach entry $eco_reconnect {
   lassign $entry kind name pin ref
   if {$kind ne "pin"} {
@@ -432,10 +475,37 @@ foreach entry $eco_reconnect {
   touch [$iterm getNet]
   $iterm disconnect
   lassign $ref type value
-  if {$type ne "new"} {
-    fail "$name/$pin takes an old net"
+  switch -- $type {
+    new {
+      $iterm connect [dict get $new_nets $value]
+    }
+    old {
+      # An old net that now reaches an old register is taken where its driver lies nearest,
+      # and the pin is handed to that net's isolation buffer below
+      set net ""
+      foreach candidate $value {
+        set other [find_net $candidate]
+        if {$other eq "NULL"} {
+          fail "old net $candidate not found"
+        }
+        set location [net_location $other]
+        if {$location eq ""} {
+          continue
+        }
+        set cost [distance $location [centre_of $inst]]
+        if {$net eq "" || $cost < $best} {
+          set net $other
+          set best $cost
+        }
+      }
+      $iterm connect $net
+      touch $net
+      dict set reconnected "[$inst getName]/$pin" 1
+    }
+    default {
+      fail "$name/$pin takes a $type net"
+    }
   }
-  $iterm connect [dict get $new_nets $value]
 }
 
 progress "inputs connected"
@@ -510,13 +580,29 @@ foreach name [dict keys $touched] {
 }
 puts "eco1: [llength $removed] dead cells removed"
 
+# The holes of removed cells are free space too
+foreach hole $holes {
+  lassign $hole x0 x1 y
+  set runs [lsort -integer -index 0 [concat [dict get $free $y] [list [list $x0 $x1]]]]
+  set merged {}
+  foreach run $runs {
+    if {[llength $merged] && [lindex $merged end 1] >= [lindex $run 0]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $run 1])}]
+    } else {
+      lappend merged $run
+    }
+  }
+  dict set free $y $merged
+}
+set initial_free $free
+
 progress "dead logic removed"
 
 # Scan chains
 # Each chain is traced back from its scan_out. A new scan flop goes into one of the
-# shortest chains, ahead of that chain's clk flop nearest to it, and takes that flop's
-# scan enable. The ring_clk flops at the head of chain 7 count in its length but never
-# take a new flop.
+# shortest chains, ahead of that chain's clk flop nearest to it, and takes the scan enable
+# of the nearest old scan flop. The ring_clk flops at the head of chain 7 count in its
+# length but never take a new flop.
 proc trace_chain {chain} {
   set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
   set flops {}
@@ -550,6 +636,27 @@ proc trace_chain {chain} {
   return $flops
 }
 
+# A new flop takes the scan enable of the nearest scan flop of release 1.1
+set enables {}
+foreach flop [$block getInsts] {
+  if {![dict exists $new_cells [$flop getName]] && [$flop findITerm SCE] ne "NULL"
+      && [[$flop findITerm SCE] getNet] ne "NULL" && [$flop findITerm SCD] ne "NULL"} {
+    lappend enables [list [centre_of $flop] [[$flop findITerm SCE] getNet]]
+  }
+}
+proc nearest_enable {point} {
+  set best ""
+  foreach entry $::enables {
+    lassign $entry location net
+    set cost [distance $location $point]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 set chain_flops {}
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -581,7 +688,7 @@ dict for {name entry} $new_cells {
   }
   lassign $best chain flop
   set scan_in [[$flop findITerm SCD] getNet]
-  set enable [[$flop findITerm SCE] getNet]
+  set enable [nearest_enable [centre_of $inst]]
   [$flop findITerm SCD] disconnect
   [$flop findITerm SCD] connect [[$inst findITerm Q] getNet]
   [$inst findITerm SCD] connect $scan_in
@@ -599,64 +706,243 @@ puts "eco1: $spliced scan flops spliced, flops per chain after [dict values $len
 
 progress "scan flops spliced"
 
+# Isolation of release 1.1's nets
+# A net of release 1.1 that now also feeds new cells, or registers whose inputs changed,
+# hands them over to a new buffer next to its driver, so that the old net gains one short
+# load and the new part can be repaired. Clock nets keep their new sinks.
+set isolated 0
+set iso_master [$db findMaster sky130_fd_sc_hd__buf_2]
+proc is_new {inst} {
+  return [expr {![dict exists $::start_cells [$inst getName]]}]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver ne "" && [is_new [$driver getInst]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ([is_new [$iterm getInst]]
+        || [dict exists $reconnected "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"])} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set location [net_location $net]
+  set buffer [odb::dbInst_create $block $iso_master eco1_iso_$isolated]
+  set output [odb::dbNet_create $block eco1_iso_net_$isolated]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  place_near $buffer $location
+  touch $net
+  touch $output
+  incr isolated
+}
+puts "eco1: $isolated nets of release 1.1 isolated from their new loads"
+
+# Buffers in front of release 1.1's loads
+# A new net that reaches cells of release 1.1 drives them through a buffer placed among
+# them, so that every net that the repair may change has new cells alone.
+set buffered 0
+set load_master [$db findMaster sky130_fd_sc_hd__buf_4]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "" || ![is_new [$driver getInst]]} {
+    continue
+  }
+  if {[llength [$net getBTerms]]} {
+    fail "new net [$net getName] drives a port"
+  }
+  set loads {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_new [$iterm getInst]]} {
+      lappend loads $iterm
+      lassign [centre_of [$iterm getInst]] cx cy
+      incr x $cx
+      incr y $cy
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $load_master eco1_load_$buffered]
+  set output [odb::dbNet_create $block eco1_load_net_$buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  place_near $buffer [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+  touch $net
+  touch $output
+  incr buffered
+}
+puts "eco1: $buffered new nets reach cells of release 1.1 through a buffer"
+
+progress "old nets isolated"
+
+# Sizing of the new logic
+# Cells and nets of release 1.1 are dont_touch, and so is every net with a pin on them,
+# so the repair sizes and buffers the new logic alone. The margins leave room for the
+# legalization, which moves each new cell to free space.
+proc freeze_start {state} {
+  foreach inst [$::block getInsts] {
+    if {![is_new $inst]} {
+      $inst setDoNotTouch $state
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set old [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {![is_new [$iterm getInst]]} {
+        set old 1
+        break
+      }
+    }
+    if {$old} {
+      $net setDoNotTouch $state
+    }
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+
+# Legalization
+# The new cells go into free space nearest to where they stand, widest first. The free
+# space is mapped afresh each time, so a second pass keeps the cells that did not change.
+proc legalize {} {
+  set ::free $::initial_free
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {[is_new $inst]} {
+      lappend cells [list [[$inst getMaster] getWidth] [$inst getName] $inst]
+    }
+  }
+  set furthest 0
+  foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $cells]] {
+    lassign $entry width name inst
+    set point [centre_of $inst]
+    set spot [find_space $point $width]
+    if {$spot eq ""} {
+      fail "no free space for $name"
+    }
+    lassign $spot x y
+    take_space [expr {$x - $::site_width}] $y [expr {$width + 2 * $::site_width}]
+    $inst setOrient [lindex [dict get $::row_by_y $y] 2]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set furthest [expr {max($furthest, [distance [centre_of $inst] $point])}]
+  }
+  puts [format "eco1: %d new cells legalized, furthest moved %.1f um" [llength $cells] \
+          [expr {$furthest / double($::dbu)}]]
+}
+
+proc new_logic_figures {label} {
+  estimate_parasitics -placement
+  puts [format "eco1: %s setup %.3f hold %.3f slew pins %d cap pins %d" $label \
+          [sta::worst_slack -max -corner $::slow_corner] [sta::worst_slack -min -corner ff_n40C_1v95] \
+          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  freeze_start 1
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+  if {[catch {repair_timing -setup -setup_margin 0.2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal} message]} {
+    puts "eco1: timing repair stopped: $message"
+  }
+  if {[catch {repair_timing -hold -hold_margin 0.05 -setup_margin 0.0} message]} {
+    puts "eco1: hold repair stopped: $message"
+  }
+  freeze_start 0
+  legalize
+  new_logic_figures "round $round"
+}
+
+progress "new logic sized and legalized"
+
 # Filler
-# Only the filler under a new cell is taken out, and the rest of its run, together with
-# the holes of removed cells, is filled again under a prefix of its own.
+# Only the filler under a new cell and its spare sites is taken out, and the rest of its
+# span, together with the holes of removed cells, is filled again under a prefix of its own.
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {[is_new $inst]} {
+    lappend new_insts $inst
+  }
+}
+set cells_by_row {}
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  dict lappend cells_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+}
 set taken 0
-set gaps {}
-dict for {name entry} $new_cells {
-  set inst [lindex $entry 0]
+set spans {}
+set seen {}
+foreach inst $new_insts {
   set box [$inst getBBox]
   set left [expr {[$box xMin] - $site_width}]
   set right [expr {[$box xMax] + $site_width}]
   foreach entry [dict get $fillers_by_row [$box yMin]] {
     lassign $entry x0 x1 filler
-    if {$x1 <= $left || $x0 >= $right} {
+    if {$x1 <= $left || $x0 >= $right || [dict exists $seen $filler]} {
       continue
     }
-    lappend gaps [list $x0 [$box yMin] $x1 [$filler getOrient] $filler]
+    dict set seen $filler 1
+    lappend spans [list $x0 $x1 [$box yMin] [$filler getOrient]]
+    odb::dbInst_destroy $filler
+    incr taken
   }
 }
-set cells_by_row {}
-dict for {name entry} $new_cells {
-  set box [[lindex $entry 0] getBBox]
-  dict lappend cells_by_row [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set seen {}
+set spans [concat $spans $holes]
 set refill {}
-foreach gap $gaps {
-  lassign $gap x0 y x1 orient filler
-  if {[dict exists $seen $filler]} {
-    continue
-  }
-  dict set seen $filler 1
-  odb::dbInst_destroy $filler
-  incr taken
+foreach span $spans {
+  lassign $span x0 x1 y orient
   set pieces [list [list $x0 $x1]]
-  foreach cell [dict get $cells_by_row $y] {
-    lassign $cell c0 c1
-    set next {}
-    foreach piece $pieces {
-      lassign $piece p0 p1
-      if {$c1 <= $p0 || $c0 >= $p1} {
-        lappend next $piece
-        continue
+  if {[dict exists $cells_by_row $y]} {
+    foreach cell [dict get $cells_by_row $y] {
+      lassign $cell c0 c1
+      set next {}
+      foreach piece $pieces {
+        lassign $piece p0 p1
+        if {$c1 <= $p0 || $c0 >= $p1} {
+          lappend next $piece
+          continue
+        }
+        if {$c0 > $p0} {
+          lappend next [list $p0 $c0]
+        }
+        if {$c1 < $p1} {
+          lappend next [list $c1 $p1]
+        }
       }
-      if {$c0 > $p0} {
-        lappend next [list $p0 $c0]
-      }
-      if {$c1 < $p1} {
-        lappend next [list $c1 $p1]
-      }
+      set pieces $next
     }
-    set pieces $next
   }
   foreach piece $pieces {
     lappend refill [list {*}$piece $y $orient]
   }
-}
-foreach hole $holes {
-  lappend refill $hole
 }
 set filled 0
 foreach piece $refill {
@@ -680,11 +966,8 @@ foreach piece $refill {
     incr x $width
   }
 }
-puts "eco1: $taken fillers taken out, $filled placed under $filler_prefix"
+puts "eco1: [llength $new_insts] cells added, $taken fillers taken out, $filled placed under $filler_prefix"
 
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 global_connect
 check_legal_placement
 set npc [npc_pairs]
@@ -694,29 +977,19 @@ if {[llength $npc]} {
 
 progress "filler replaced"
 
-# Placed database, before any wire changes, for the frozen check and timing on estimates
-write_db $out_dir/6_eco1_placed.odb
-write_verilog $out_dir/6_eco1_placed.v
-set figures [open $out_dir/eco1_changes.txt w]
-foreach name [dict keys $touched] {
-  puts $figures "net $name"
-}
-close $figures
-if {[info exists ::env(ECO1_STOP)] && $::env(ECO1_STOP) eq "placed"} {
-  exit
-}
-
-# Routing of the changed nets alone
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Nets given to the router: every net on a new cell, and the old nets whose pins changed
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
   }
 }
-set added [expr {[dict size $new_cells]}]
-puts "eco1: $added cells added, [llength $removed] removed, [dict size $touched] nets routed again"
+foreach name [dict keys $touched] {
+  if {[$block findNet $name] eq "NULL"} {
+    dict unset touched $name
+  }
+}
 set figures [open $out_dir/eco1_changes.txt w]
-puts $figures "cells_added $added"
+puts $figures "cells_added [llength $new_insts]"
 puts $figures "cells_removed [llength $removed]"
 puts $figures "fillers_removed $taken"
 puts $figures "fillers_added $filled"
@@ -724,10 +997,71 @@ puts $figures "nets_changed [dict size $touched]"
 foreach name [lsort -unique $removed] {
   puts $figures "removed $name"
 }
-foreach name [dict keys $touched] {
+foreach name [lsort [dict keys $touched]] {
   puts $figures "net $name"
 }
 close $figures
+
+# Placed database, before any wire changes, for the frozen check and timing on estimates
+write_db $out_dir/6_eco1_placed.odb
+write_verilog $out_dir/6_eco1_placed.v
+if {[info exists ::env(ECO1_STOP)] && $::env(ECO1_STOP) eq "placed"} {
+  exit
+}
+
+# Neighbours
+# Old wires on met1, and vias down to li1, that cross a new cell would block its pin
+# access, so those nets lose their wires too and are routed again in their old guides.
+set boxes [open $out_dir/eco1_boxes.txt w]
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  puts $boxes "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $boxes
+set skip [open $out_dir/eco1_skip.txt w]
+foreach name [dict keys $touched] {
+  puts $skip $name
+}
+close $skip
+write_def $out_dir/6_eco1_placed.def
+exec python3 $::env(ECO1_SCRIPTS)/eco1_neighbours.py --def $out_dir/6_eco1_placed.def \
+  --boxes $out_dir/eco1_boxes.txt --skip $out_dir/eco1_skip.txt --out $out_dir/eco1_neighbours.txt >@ stdout
+set neighbours {}
+set list [open $out_dir/eco1_neighbours.txt]
+foreach name [split [string trim [read $list]] "\n"] {
+  if {$name eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
+  }
+  if {$net eq "NULL"} {
+    fail "neighbour net $name not found"
+  }
+  lappend neighbours $net
+}
+close $list
+set figures [open $out_dir/eco1_changes.txt a]
+foreach net $neighbours {
+  puts $figures "neighbour [$net getName]"
+}
+close $figures
+
+# Route
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+foreach net $neighbours {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco1: [llength $new_insts] cells added, [llength $removed] removed, [dict size $touched] nets routed again, [llength $neighbours] neighbours"
 global_route -end_incremental -verbose
 foreach net $empty_nets {
   odb::dbNet_destroy $net
@@ -737,6 +1071,11 @@ progress "global route done"
 set route_args [list -output_drc $out_dir/6_eco1_drc.rpt -output_maze $out_dir/6_eco1_maze.log \
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
+progress "detailed route done"
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin 10
+  detailed_route {*}$route_args
+}
 global_connect
 check_supply_pins
 write_db $out_dir/6_eco1.odb
