@@ -407,7 +407,7 @@ ECO1_ENV := TOP=$(TOP) OUT_DIR=$(ECO1_LAYOUT) PLATFORM_DIR=$(PLATFORM) THREADS=$
   FLOW_SCRIPTS=$(abspath $(SCRIPTS)) ECO1_SCRIPTS=$(abspath eco) QT_QPA_PLATFORM=offscreen
 
 .PHONY: eco1-start eco1-synth eco1-diff eco1-layout eco1-placed eco1-timing eco1-gds eco1-compare eco1-plan \
-  eco1-picture eco1-signoff eco1-all
+  eco1-picture eco1-checks eco1-signoff eco1-all
 
 eco1-start:
 ifeq ($(ECO1_START),$(OUT))
@@ -428,7 +428,12 @@ eco1-diff: eco1-synth eco1-start
 eco1-layout: eco1-diff
 	@mkdir -p $(ECO1_LAYOUT)
 	$(ECO1_ENV) ECO1_START_DB=$(ECO1_START)/6_final.odb ECO1_PATCH=$(ECO1)/eco1_patch.tcl \
-	  $(TIME) $(OPENROAD) eco/eco1_layout.tcl 2>&1 | tee $(ECO1_LAYOUT)/6_eco1.log
+	  $(TIME) $(OPENROAD) eco/eco1_layout.tcl > $(ECO1_LAYOUT)/6_eco1.log 2>&1 \
+	  || { tail -n 20 $(ECO1_LAYOUT)/6_eco1.log; exit 1; }
+	grep '^eco1' $(ECO1_LAYOUT)/6_eco1.log | grep -v spliced
+	$(ECO1_ENV) $(TIME) $(OPENROAD) eco/eco1_finish.tcl > $(ECO1_LAYOUT)/6_eco1_finish.log 2>&1 \
+	  || { tail -n 20 $(ECO1_LAYOUT)/6_eco1_finish.log; exit 1; }
+	grep '^eco1' $(ECO1_LAYOUT)/6_eco1_finish.log
 
 # The placed database alone, before the route
 eco1-placed: eco1-diff
@@ -471,6 +476,11 @@ eco1-plan: eco1-compare
 	  --out eco/curacao_dfc_eco1_layout.toml
 	signoff validate eco/curacao_dfc_eco1_layout.toml
 
+# Own checks on the routed ECO: the scan chains against every flop, the clock tree and its nets
+eco1-checks:
+	$(MAKE) -k check-scan check-clock-tree check-clock-nets CHECK_DB=$(ECO1_DB) \
+	  CHECK_NETLIST=$(ECO1_LAYOUT)/6_eco1.v CHECK_OUT=$(ECO1)/checks
+
 # Picture of the routed ECO with its new cells highlighted
 eco1-picture:
 	ECO1_DB=$(ECO1_DB) ECO1_BOXES=$(ECO1_LAYOUT)/eco1_boxes.txt ECO1_PICTURE=$(ECO1_LAYOUT)/6_eco1.png \
@@ -491,4 +501,4 @@ eco1-signoff: eco1-src
 	  --out $(ECO1_SIGNOFF)/layout > $(ECO1_SIGNOFF)/layout.log 2>&1; status=$$?; cat $(ECO1_SIGNOFF)/layout.log; exit $$status
 
 # The whole change on release 1.1: function, IHP reference, layout, comparison, sign-off
-eco1-all: eco1 eco1-layout eco1-gds eco1-compare eco1-picture eco1-signoff
+eco1-all: eco1 eco1-layout eco1-gds eco1-compare eco1-picture eco1-checks eco1-signoff

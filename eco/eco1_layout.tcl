@@ -279,6 +279,72 @@ while {[llength $pending]} {
   set pending $next
 }
 
+# Each target then moves to the mean of every cell it connects to, its loads included,
+# with the cells of release 1.1 held where they are. A register takes the mean of its
+# loads and inputs too, so that MARGIN, whose inputs are a bus and a reset, lands
+# near the compares that read it and not across the block.
+set fanout {}
+dict for {name entry} $new_cells {
+  lassign $entry inst kind connections
+  foreach {pin ref} $connections {
+    if {[lindex $ref 0] ne "new"} {
+      continue
+    }
+    if {[[[$inst findITerm $pin] getMTerm] getIoType] eq "INPUT"} {
+      dict lappend fanout [lindex $ref 1] [list cell $name]
+    }
+  }
+}
+foreach entry $eco_reconnect {
+  lassign $entry kind name pin ref
+  if {$kind eq "pin" && [lindex $ref 0] eq "new"} {
+    set inst [find_inst $name]
+    if {$inst ne "NULL"} {
+      dict lappend fanout [lindex $ref 1] [list point [centre_of $inst]]
+    }
+  }
+}
+for {set pass 0} {$pass < 20} {incr pass} {
+  set moved 0
+  dict for {name entry} $new_cells {
+    lassign $entry inst kind connections
+    set points {}
+    foreach {pin ref} $connections {
+      if {[lindex $ref 0] eq "clock"} {
+        continue
+      }
+      set io [[[$inst findITerm $pin] getMTerm] getIoType]
+      if {$io eq "INPUT"} {
+        set point [input_location $ref]
+        if {$point ne ""} {
+          lappend points $point
+        }
+      } elseif {[lindex $ref 0] eq "new" && [dict exists $fanout [lindex $ref 1]]} {
+        foreach load [dict get $fanout [lindex $ref 1]] {
+          lassign $load type value
+          lappend points [expr {$type eq "cell" ? [dict get $target $value] : $value}]
+        }
+      }
+    }
+    if {![llength $points]} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+    set point [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    set moved [expr {max($moved, [distance $point [dict get $target $name]])}]
+    dict set target $name $point
+  }
+  if {$moved < 5 * $dbu} {
+    break
+  }
+}
+puts [format "eco1: targets relaxed in %d passes, last move %.1f um" [expr {$pass + 1}] [expr {$moved / double($dbu)}]]
+
 progress "targets set"
 
 # Free space
@@ -1049,6 +1115,16 @@ foreach net $neighbours {
 close $figures
 
 # Route
+# The neighbours are handed to the global router too, by taking one pin off and back on,
+# so it can move them out of the crowded cells of the ECO instead of keeping their old
+# guides.
+foreach net $neighbours {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -1062,7 +1138,8 @@ foreach net $neighbours {
   }
 }
 puts "eco1: [llength $new_insts] cells added, [llength $removed] removed, [dict size $touched] nets routed again, [llength $neighbours] neighbours"
-global_route -end_incremental -verbose
+global_route -end_incremental -congestion_iterations 20 -allow_congestion \
+  -congestion_report_file $out_dir/6_eco1_congestion.rpt -verbose
 foreach net $empty_nets {
   odb::dbNet_destroy $net
 }
@@ -1072,19 +1149,9 @@ set route_args [list -output_drc $out_dir/6_eco1_drc.rpt -output_maze $out_dir/6
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 progress "detailed route done"
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas -ratio_margin 10
-  detailed_route {*}$route_args
-}
-global_connect
-check_supply_pins
-write_db $out_dir/6_eco1.odb
-write_verilog $out_dir/6_eco1.v
+write_db $out_dir/6_eco1_routed.odb
 
 set violations [llength [regexp -all -inline -line {^\s*violation type:} [read [open $out_dir/6_eco1_drc.rpt]]]]
 if {$violations > 0} {
   fail "the ECO route left $violations violations in 6_eco1_drc.rpt"
-}
-if {[check_antennas]} {
-  fail "antenna violations remain after the ECO route"
 }

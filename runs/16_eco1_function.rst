@@ -21,7 +21,9 @@ Change
 gate ``u_margin_gate``, puts it under the lock with ``THRESHOLD``, the scales
 and the tree window, and reads it back with zeros above bit 11.
 ``curacao_dfc`` carries the 12-bit ``margin`` to the tree engine, since the
-top level is the only place where the two modules meet.
+top level is the only place where the two modules meet, and sets
+``STATUS[5]`` (result waiting) in the cycle in which the engine hands a
+result to the result buffer.
 
 In ``dfc_tree_engine`` the argmax still works on the next-state class sums in
 the cycle of the last leaf, and its one-hot winner is now registered
@@ -34,9 +36,19 @@ into two, so each compare is one 14-bit carry chain. Every operand is a plain
 vector extended by hand, ``MARGIN`` with zeros, so no signed and unsigned mix
 can turn the compare unsigned and nothing wraps (review finding E1). The
 result word, class sums included, is handed to the result buffer from
-``class_sum`` in that cycle, and ``busy`` also covers ``result_pending`` so
-that ``MARGIN`` stays locked until the flag is taken. The sums restart from
-zero in the same cycle, as in release 1.1, so the blob interval stays at 48.
+``class_sum`` in that cycle. The sums restart from zero in the same cycle, as
+in release 1.1, so the blob interval stays at 48.
+
+The engine's ``busy`` is that of release 1.1, so the engine reads idle in the
+hand-off cycle. A ``MARGIN`` write accepted in that cycle takes effect at the
+clock edge that also captures the flag, so the flag still sees the old value.
+A poll of ``STATUS`` in that cycle would read an idle block with no result
+waiting, which is why ``STATUS[5]`` also covers the hand-off. An earlier
+version of the patch kept ``STATUS[5]`` as it was and put ``result_pending``
+into ``busy`` instead. That changed the lock of every locked register, and
+the netlist change of the layout ECO then reached into the register block's
+access state machine and the tree banks' configuration port, so it was
+replaced.
 
 The model is untimed and needed no change. Its ``classify`` and
 ``result_word`` take the margin, and ``Block`` holds ``MARGIN`` under the lock
@@ -101,7 +113,9 @@ targets have not changed since.
 Runs
 ----
 
-Four runs were made on branch ``wt_f95``, each at ``-j 4``:
+The runs were made on branch ``wt_f95``, each at ``-j 4``. The first four
+ran the version with ``result_pending`` in ``busy``, and ``eco1-final`` the
+patch as committed:
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +145,16 @@ Four runs were made on branch ``wt_f95``, each at ``-j 4``:
        ``eco1-ihp`` (byte for byte), the same ``sta-ihp`` figures, then
        SIGNOFF PARTIAL with the same checks and figures
 
-The two commits differ only in the patch's documents.
+   * - ``eco1-final``
+     - the patch of commit ``cac2059`` without its last document sentence
+     - ``make -j 2 eco1 THREADS=4``: synthesis and ``sta-ihp`` passed, LOCK
+       PASS, then SIGNOFF PARTIAL on both levels with design, bench,
+       coverage, mutants and faults (sky130) and design, bench, coverage,
+       gatesim and mutants (IHP) passed
+
+Commits ``de0c20f`` and ``c04c548`` differ only in the patch's documents, and
+so do ``eco1-final``'s patch and that of ``cac2059``. The figures below are
+those of ``eco1-final``.
 
 The first version, superseded
 -----------------------------
@@ -168,7 +191,7 @@ Figures
    * - Figure
      - release 1.1 (run ``pass7``)
      - first version, 94 cycles (superseded)
-     - this patch (``eco1-function``, ``eco1-ihp``)
+     - this patch (``eco1-final``)
    * - Bench runs (sky130 level)
      - 12 of 12
      - 12 of 12 (16 of 16 items)
@@ -184,7 +207,7 @@ Figures
    * - Mutants (sky130 level)
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
-     - 27 of 30, 19 of 20
+     - 28 of 30, 19 of 20
    * - Faults caught
      - \-
      - 3 of 3
@@ -205,11 +228,11 @@ Figures
    * - IHP cells after synthesis
      - 32,728
      - 33,239
-     - 32,863
+     - 32,880
    * - IHP setup slack at slow_1p08V_125C
      - +4.856 ns
      - +4.854 ns
-     - +4.569 ns, 0 endpoints negative
+     - +4.803 ns, 0 endpoints negative
    * - IHP hold at fast_1p32V_m40C (reported only)
      - -0.242 ns
      - -0.242 ns
@@ -217,29 +240,30 @@ Figures
 
 ``sta-ihp`` printed::
 
-   worst setup slack 4.569 ns with clk at 12.5 ns
-     setup slack 4.569 ns at u_hog.pair_magnitude[39]$_DFF_PN0_/D
+   worst setup slack 4.803 ns with clk at 12.5 ns
+     setup slack 4.803 ns at u_result.spare_full$_DFF_PN0_/D
    0 endpoints with negative setup slack
    ihp_sta: PASS: slow
 
-The worst endpoint moved from the result buffer's ``spare_full`` (+4.854 ns
-in the first version, +4.803 ns now) to the gradient unit, which the change
-does not touch, so the 0.29 ns lost there comes from synthesis mapping the
-whole netlist differently and not from the new logic.
+The version with ``result_pending`` in ``busy`` gave +4.569 ns at the
+gradient unit's ``u_hog.pair_magnitude[39]``, which the change does not
+touch, so that loss came from synthesis mapping the whole netlist
+differently.
 
 The uncovered branch is release 1.1's own (``dfc_line_writer.sv:73``, the
 two-line close). No mutant of the draw fell in the near-tie compare, which
-is what the faults are for. Mutant 24 of the sky130 draw, ``win_q[2]`` stuck
-at 0 in the class bits, was caught by ``test=ring_reset``. The faults were
-caught as follows::
+is what the faults are for. The faults were caught as follows (run
+``eco1-function``, the same in ``eco1-final``)::
 
    margin_off_by_one: caught by bench:run/test=trees: BENCH FAIL: result 21 (descriptor 21): expected fd4fd4fa8e876016, seen fd4fd4fa8e872016
    margin_signed: caught by bench:run/test=trees: BENCH FAIL: result 71 (descriptor 71): expected e00e00e00ffe4048, seen e00e00e00ffe0048
    margin_unlocked: caught by bench:run/test=config: BENCH FAIL: write 0003: status 00, accepted 00000010
 
-The sky130 survivors are release 1.1's (the ring side's synchronizer first
-stage without reset, the fetch's read issue stuck at 1, and the moments
-unit's ``closing[1]``) and one more::
+In ``eco1-final`` the sky130 survivors are release 1.1's (the ring side's
+synchronizer first stage without reset, the fetch's read issue stuck at 1,
+and the moments unit's ``closing[1]``). In ``eco1-function``, on the version
+with ``result_pending`` in ``busy``, the draw was different and one more
+survived::
 
    survivor 7 (all): rtl/dfc_feat_shape.sv:124: u_shape.row_hit[1] stuck at 1 in 'first_row = ROW_BITS'(y);', in the logic of u_shape.first_row
 
@@ -248,25 +272,24 @@ it was not proved in either ``eco1-function-rtl`` or ``eco1-function``
 ("0 others proved equivalent"), so sign-off counts it as a survivor. At 8 PPC the mutant
 changes ``first_row`` only when no row of the slice is hit, and then no
 column is hit either, so the bounds are not updated and no test can see it.
-It is listed as a miss, and the bar (26 of 30) still holds. The IHP survivors
+It is listed as a miss of that run. The IHP survivors
 are those of release 1.1, including the tree wrapper's read enable during
 writes.
 
-The tie flag's path was timed on its own in the IHP netlist at
-slow_1p08V_125C, with ideal clocks and the project's IHP constraints (an
-``sta`` session of ours, not a project script). It now starts at ``win_q``
+The tie flag's path was timed on its own in the IHP netlist of the version
+with ``result_pending`` in ``busy``, at slow_1p08V_125C, with ideal clocks
+and the project's IHP constraints (an ``sta`` session of ours, not a project
+script). It now starts at ``win_q``
 and reaches the result buffer (``u_result.out_word[14]``) at 3.326 ns,
 against 5.844 ns in the first version. The argmax reaches ``win_q`` at
 4.659 ns, and the class sums reach their registers at 4.034 ns.
 
 We also tried one fault that is not among the ``[[fault]]`` entries:
-``busy`` without ``result_pending`` on a copy of the patched sources,
-``signoff run eco/curacao_dfc_eco1.toml --only design,bench`` with its own
-output folder. The bench passed, 16 of 16 items. That is expected, because a
-``MARGIN`` write accepted in the ``result_pending`` cycle takes effect at the
-clock edge that also captures the flag, so the flag still sees the old
-value. The term only keeps ``STATUS[0]`` low until the result has left the
-engine, and the result words are the same without it.
+``STATUS[5]`` without the hand-off term, on a copy of the patched sources,
+``signoff run eco/curacao_dfc_eco1.toml --only bench`` with its own output
+folder. The bench passed, 16 of 16 items. Its register reads cross to the
+ring clock and take many core cycles, and none of them is aimed at the single
+hand-off cycle, so the bench cannot see the term. This is listed below.
 
 Open
 ----
@@ -279,11 +302,10 @@ Open
   well, and the four new ``win_q`` flops are further plain flops for E2.
 - The 16 PPC configuration has not been run with the change. Its latency
   should be 79 cycles.
-- Mutant 7 of the sky130 draw survives, not proved equivalent this time, as
-  above.
-- The bench does not see ``result_pending`` in ``busy`` (the fault tried
-  above). By our reading of ``dfc_regs`` it cannot change a result, and no
-  proof of that was made.
+- Mutant 7 of the sky130 draw of ``eco1-function`` survived, not proved
+  equivalent, as above. It was not drawn in ``eco1-final``.
+- The bench does not see the hand-off term of ``STATUS[5]`` (the fault
+  tried above). No test reads ``STATUS`` in that cycle.
 - ``lock`` is N/A in the copy, which has no locked files beside it. The make
   target runs ``signoff lock`` in the project instead and compares the
   copy's limits files with the project's.
