@@ -470,10 +470,11 @@ eco1-compare:
 	python3 eco/eco1_compare.py --start $(ECO1_START)/6_final.def --eco $(ECO1_LAYOUT)/eco1.def \
 	  --changes $(ECO1_LAYOUT)/eco1_changes.txt --report $(ECO1_LAYOUT)/eco1_compare.rpt
 
-# The sign-off configuration, whose goals are the figures of a trial run of the ECO
-eco1-plan: eco1-compare
+# The sign-off configuration, whose goals are sign-off's figures of a trial run of the ECO
+# (eco1-layout, eco1-compare and eco1-signoff before it)
+eco1-plan:
 	python3 eco/eco1_signoff.py --compare $(ECO1_LAYOUT)/eco1_compare.rpt --changes $(ECO1_LAYOUT)/eco1_changes.txt \
-	  --out eco/curacao_dfc_eco1_layout.toml
+	  --trial $(ECO1_SIGNOFF)/layout/report.json --out eco/curacao_dfc_eco1_layout.toml
 	signoff validate eco/curacao_dfc_eco1_layout.toml
 
 # Own checks on the routed ECO: the scan chains against every flop, the clock tree and its nets
@@ -487,8 +488,11 @@ eco1-picture:
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/eco1_picture.tcl > $(ECO1_LAYOUT)/6_eco1_picture.log 2>&1 \
 	  || { tail -n 5 $(ECO1_LAYOUT)/6_eco1_picture.log; exit 1; }
 
-# Sign-off of the ECO in the patched copy, which sees the ECO's files under build/eco1
+# Sign-off of the ECO in the patched copy, which sees the ECO's files under build/eco1. With
+# ECO1_RECORD=1 it records the ECO's figures in the copy's runs/signoff.csv, whose
+# curacao_dfc-eco1 rows are then committed to the project's.
 ECO1_CHECKS ?=
+ECO1_RECORD ?=
 eco1-signoff: eco1-src
 	mkdir -p $(ECO1_SRC)/build/eco1/start
 	ln -sf $(abspath $(ECO1_DB)) $(ECO1_SRC)/build/eco1/6_eco1.odb
@@ -497,7 +501,8 @@ eco1-signoff: eco1-src
 	ln -sf $(abspath $(ECO1_START))/6_final.odb $(ECO1_SRC)/build/eco1/start/6_final.odb
 	ln -sfn $(abspath $(PLATFORM)) $(ECO1_SRC)/build/platform
 	@mkdir -p $(ECO1_SIGNOFF)
-	cd $(ECO1_SRC) && signoff run eco/curacao_dfc_eco1_layout.toml $(if $(ECO1_CHECKS),--only $(ECO1_CHECKS)) -j 4 \
+	cd $(ECO1_SRC) && signoff run eco/curacao_dfc_eco1_layout.toml $(if $(ECO1_CHECKS),--only $(ECO1_CHECKS)) \
+	  $(if $(ECO1_RECORD),--record) -j 4 \
 	  --out $(ECO1_SIGNOFF)/layout > $(ECO1_SIGNOFF)/layout.log 2>&1; status=$$?; cat $(ECO1_SIGNOFF)/layout.log; exit $$status
 
 # The whole change on release 1.1: function, IHP reference, layout, comparison, sign-off

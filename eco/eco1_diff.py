@@ -16,9 +16,11 @@ WIDTH_SEGMENTS = (
     ("near_full", 1024),
     ("rare", 1024),
     ("quiet", 4096),
+    ("equal", 2048),
 )
 WIDTH = sum(count for _, count in WIDTH_SEGMENTS)
 MASK = (1 << WIDTH) - 1
+EQUAL_SEED = 1
 # A cut at a net that is almost constant would hide a decode of a rare value, so such
 # nets are copied rather than matched.
 MIN_ONES = WIDTH // 64
@@ -269,6 +271,18 @@ def random_value(key):
             part = 0
             for _ in range(2):
                 part |= rng.getrandbits(count) & rng.getrandbits(count) & rng.getrandbits(count) & rng.getrandbits(count) & rng.getrandbits(count)
+        elif kind == "equal":
+            # Every bus carries the same value in a vector, so that compares of equal sums,
+            # where > and >= part, are seen often
+            shared = random.Random(EQUAL_SEED)
+            part = 0
+            for index in range(count):
+                common = shared.getrandbits(64)
+                if bit is None:
+                    level = rng.getrandbits(1)
+                else:
+                    level = (common >> bit) & 1 if bit < 64 else 0
+                part |= level << index
         elif kind == "quiet":
             # Buses hold small integers and single flops are mostly clear, so that idle
             # conditions, which AND many clear flops, hold often

@@ -280,9 +280,9 @@ while {[llength $pending]} {
 }
 
 # Each target then moves to the mean of every cell it connects to, its loads included,
-# with the cells of release 1.1 held where they are. A register takes the mean of its
-# loads and inputs too, so that MARGIN, whose inputs are a bus and a reset, lands
-# near the compares that read it and not across the block.
+# with the cells of release 1.1 held where they are, so that a chain of new logic lies
+# along its path and not bunched at its inputs. Registers behind a new clock gate stay
+# with their gate, which keeps the gated clock net short.
 set fanout {}
 dict for {name entry} $new_cells {
   lassign $entry inst kind connections
@@ -308,6 +308,9 @@ for {set pass 0} {$pass < 20} {incr pass} {
   set moved 0
   dict for {name entry} $new_cells {
     lassign $entry inst kind connections
+    if {[dict exists $connections CLK] && [lindex [dict get $connections CLK] 0] eq "new"} {
+      continue
+    }
     set points {}
     foreach {pin ref} $connections {
       if {[lindex $ref 0] eq "clock"} {
@@ -338,6 +341,13 @@ for {set pass 0} {$pass < 20} {incr pass} {
     set point [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
     set moved [expr {max($moved, [distance $point [dict get $target $name]])}]
     dict set target $name $point
+  }
+  # Registers behind a new clock gate stand with it
+  dict for {name entry} $new_cells {
+    lassign $entry inst kind connections
+    if {[dict exists $connections CLK] && [lindex [dict get $connections CLK] 0] eq "new"} {
+      dict set target $name [input_location [dict get $connections CLK]]
+    }
   }
   if {$moved < 5 * $dbu} {
     break
@@ -388,11 +398,23 @@ set first_row_y [lindex $free_rows 0]
 
 # Nearest run of filler that holds the cell with one filler site either side, so a new
 # cell abuts only filler and no implant pair can form across it
+# New cells keep two filler sites on either side, and a place where many new cells already
+# stand costs more, so that the ECO's pins and wires do not crowd the few free tracks that
+# release 1.1's routing leaves there.
+set spare [expr {2 * $site_width}]
+set crowd_bin [expr {25 * $dbu}]
+set crowd_cost [expr {3 * $dbu}]
+set crowd {}
+proc crowd_at {x y} {
+  set key "[expr {$x / $::crowd_bin}],[expr {$y / $::crowd_bin}]"
+  return [expr {[dict exists $::crowd $key] ? [dict get $::crowd $key] : 0}]
+}
+
 proc find_space {point width} {
   lassign $point px py
   set best ""
   set best_cost 0
-  set span [expr {$width + 2 * $::site_width}]
+  set span [expr {$width + 2 * $::spare}]
   set count [llength $::free_rows]
   set start [expr {max(0, min($count - 1, ($py - $::first_row_y) / $::row_height))}]
   for {set step 0} {$step < 2 * $count} {incr step} {
@@ -410,12 +432,12 @@ proc find_space {point width} {
       if {$x1 - $x0 < $span} {
         continue
       }
-      set low [expr {$x0 + $::site_width}]
-      set high [expr {$x1 - $::site_width - $width}]
+      set low [expr {$x0 + $::spare}]
+      set high [expr {$x1 - $::spare - $width}]
       set x [expr {$px - $width / 2}]
       set x [expr {max($low, min($high, $x))}]
       set x [expr {$low + (($x - $low) / $::site_width) * $::site_width}]
-      set cost [expr {$dy + abs($x + $width / 2 - $px)}]
+      set cost [expr {$dy + abs($x + $width / 2 - $px) + [crowd_at $x $y] * $::crowd_cost}]
       if {$best eq "" || $cost < $best_cost} {
         set best [list $x $y]
         set best_cost $cost
@@ -900,6 +922,7 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow
 # space is mapped afresh each time, so a second pass keeps the cells that did not change.
 proc legalize {} {
   set ::free $::initial_free
+  set ::crowd {}
   set cells {}
   foreach inst [$::block getInsts] {
     if {[is_new $inst]} {
@@ -915,7 +938,8 @@ proc legalize {} {
       fail "no free space for $name"
     }
     lassign $spot x y
-    take_space [expr {$x - $::site_width}] $y [expr {$width + 2 * $::site_width}]
+    take_space [expr {$x - $::spare}] $y [expr {$width + 2 * $::spare}]
+    dict incr ::crowd "[expr {$x / $::crowd_bin}],[expr {$y / $::crowd_bin}]"
     $inst setOrient [lindex [dict get $::row_by_y $y] 2]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -932,11 +956,14 @@ proc new_logic_figures {label} {
           [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# On the extracted route of trial r4 the tie flag's path came out 0.45 ns slower than on
+# this estimate, so the new logic is repaired to 0.6 ns of setup slack. Paths of release
+# 1.1 cannot be changed here and stay as they are.
 for {set round 1} {$round <= 2} {incr round} {
   freeze_start 1
   estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20
-  if {[catch {repair_timing -setup -setup_margin 0.2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal} message]} {
+  if {[catch {repair_timing -setup -setup_margin 0.6 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal} message]} {
     puts "eco1: timing repair stopped: $message"
   }
   if {[catch {repair_timing -hold -hold_margin 0.05 -setup_margin 0.0} message]} {
@@ -968,8 +995,8 @@ set spans {}
 set seen {}
 foreach inst $new_insts {
   set box [$inst getBBox]
-  set left [expr {[$box xMin] - $site_width}]
-  set right [expr {[$box xMax] + $site_width}]
+  set left [expr {[$box xMin] - $spare}]
+  set right [expr {[$box xMax] + $spare}]
   foreach entry [dict get $fillers_by_row [$box yMin]] {
     lassign $entry x0 x1 filler
     if {$x1 <= $left || $x0 >= $right || [dict exists $seen $filler]} {
