@@ -232,6 +232,37 @@ not reached.
      - 0
      - 453,026 cells
      - run pass10
+   * - pass11
+     - 2c517db
+     - ``make signoff`` in run pass10's clone, no stage redone (release 1.1
+       still signs off)
+     - +0.145 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.087
+     - 0
+     - 0
+     - 453,026 cells
+     - run eco1-layout
+   * - eco1 r4
+     - 2c517db
+     - ECO 1 on release 1.1, routed, sign-off
+     - -0.388 (sign-off)
+     - \-
+     - -0.615 (sign-off)
+     - 407
+     - 0
+     - 463,280 cells
+     - run eco1-layout
+   * - eco1 r6
+     - 168c435
+     - ECO 1 on release 1.1, routed, sign-off
+     - -1.054 (sign-off)
+     - \-
+     - +0.090 (sign-off)
+     - 73
+     - 0
+     - 467,626 cells
+     - run eco1-layout
 
 Run ``function`` is sign-off's own check of the RTL at ``95c3495``
 (``signoff run signoff/curacao_dfc.toml --only lock,design,bench,mutants,coverage``):

@@ -125,21 +125,54 @@ Open:
 - The `scan_in` wires got longer with the new chain order (longest 1,208 um,
   under the slew limit); chains that start and end at the south edge would
   shorten both ends.
-- Engineering change 1 (the near-tie `MARGIN` register, for release 1.2):
-  its function is a patch in `eco/` that `make eco1` applies to a copy of the
-  sources and verifies on both levels (runs `eco1-function` and `eco1-ihp`:
-  bench, coverage, mutants and the change's three faults pass, latency 95
-  cycles with the tie flag one cycle after the argmax, IHP setup +4.569 ns at
-  slow_1p08V_125C). The layout ECO (`make eco1-placed`, run `eco1-layout`,
-  on run `pass8`'s database) places the 1,360 new cells with no start cell
-  moved, splices the 12 new flops into the chains and passes sign-off's
-  frozen and placement checks, but its detailed route did not finish, nothing
-  sizes the new cells (setup -6.9 ns on the estimate), and it has not been
-  repeated on release 1.1's own database.
+- Engineering change 1 (the near-tie `MARGIN` register, for release 1.2) is
+  not released: its function passes on both levels, but the layout ECO on
+  release 1.1's routed block still fails sign-off's slack, electrical and
+  clocks checks (trial `r6`, below).
 - The IHP level has no floorplan, supply nets or routing, so its layout and
   timing checks stay on `tool:` rows with the lines that sign-off printed;
   the stand-ins are `make sta-ihp` and `make early`. Its hold at the fast
   corner is -0.242 ns without any hold repair.
+
+## Engineering change 1 (for release 1.2, not released)
+
+The change adds the locked register `MARGIN` (`0x0003`) and sets the tie flag
+when another class sum lies within `MARGIN` of the greatest. Release 1.1's
+sources stay as they are: the change is the patch `eco/curacao_dfc_eco1.patch`,
+which `make eco1-src` applies to a copy in `build/eco1/src`, and the layout is
+changed by an ECO on release 1.1's routed database (`make eco1-all`: function,
+IHP reference, netlist change, placement in the filler, route of the changed
+nets, antenna diodes, GDS, own checks and sign-off under
+`eco/curacao_dfc_eco1_layout.toml`, configuration `curacao_dfc-eco1`).
+
+- Function (run `eco1-final` on the patch of `cac2059`, record
+  `runs/16_eco1_function.rst`): the flag is taken one cycle after the
+  argmax, since beside it the compare missed the cycle by 5.8 ns on the
+  placed block, so the latency is 95 cycles (limit 96). Bench, coverage
+  (1,064 of 1,064 lines, 433 of 434 branches), mutants (28 of 30, 19 of 20)
+  and the change's three faults pass; the IHP reference meets 12.5 ns with
+  +4.803 ns and passes gatesim.
+- Layout (trial `r6`, commit `168c435`, record `runs/17_eco1_layout.rst`,
+  picture `runs/eco1_r6.png`): 1,871 cells added and 449 removed, no cell of
+  release 1.1 moved or resized, 16 new flops spliced into the chains
+  (586/585), routed with no DRC violation and 78 antenna diodes. Sign-off
+  gave SIGNOFF FAIL with 24 checks passing, among them frozen placement,
+  clock tree, pins and supply layers, equiv, rtl, gatesim, DRC, LVS,
+  antenna, grid, IR and hold (+0.090 ns); slack, electrical, clocks,
+  `frozen:listed`, goals and record failed (below).
+- Release 1.1 still signs off with the project's current flow files: `make
+  signoff` in run `pass10`'s clone at `2c517db` redid no stage and gave
+  SIGNOFF PASS, 30 checks, with pass10's figures (run `pass11`).
+
+What keeps the ECO open, with its cause (record `runs/17_eco1_layout.rst`):
+
+| Check | Trial `r6` | Cause |
+|---|---|---|
+| electrical | 400 pins over 0.5 ns at ss, worst 1.779 ns | the incremental global route does not see release 1.1's wires, so the new nets detour in the detailed route; nothing sizes them on the extracted route yet |
+| slack | setup -1.054 ns at the `MARGIN` gate's enable, -0.111 ns at the tie flag | the same detours |
+| clocks | 7 pins over 150 ps at tt | four new flops on one existing leaf |
+| frozen, goals | one listed name matches no change; cells added 1,871 against 1,700 | the configuration came from trial `r4`; it is now written from `r6` |
+| record | no row for `curacao_dfc-eco1` | recorded once the ECO passes |
 
 ## Release 1.1
 
@@ -214,7 +247,8 @@ streaming), runs the sign-off command on both levels and then the own checks
 simulation, outline, clock tree, clock-tree nets, targets). In run `pass10`
 at 8 threads the flow took 74 minutes, sign-off 37 and the own checks 12. `make handoff` writes the integration views under
 `build/curacao_dfc/handoff/` and checks each one (see the integration notes).
-`make ring-chain` runs four blocks on one ring at RTL. `make
+`make ring-chain` runs four blocks on one ring at RTL. `make eco1-all` runs
+engineering change 1 on release 1.1's final database (see above). `make
 compare-parasitics` times the worst routed paths on the extraction and on
 both estimates.
 
@@ -248,6 +282,6 @@ Tools the project needs, all installed on the build machine:
 | `flow/scripts/` | synthesis, platform copies, floorplan, power grid, scan, placement, clock trees, routing, ECO, final, streaming, pictures |
 | `flow/checks/` | the own sign-off checks |
 | `flow/trials/` | scripts of placement trials that the flow does not use (regions, buffer pairs at the gaps) |
-| `eco/` | engineering change 1: the patch on a copy of the sources, its sign-off configuration and its faults |
+| `eco/` | engineering change 1: the patch on a copy of the sources, its faults, the netlist change, the layout ECO's scripts and its sign-off configuration |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | table of runs and the records of runs that decided something |
