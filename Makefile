@@ -425,15 +425,51 @@ eco1-diff: eco1-synth eco1-start
 	python3 eco/eco1_diff.py --old $(ECO1_START)/6_final.v --new $(ECO1_SYNTH)/1_synth.v --liberty $(ECO1_LIBERTY) \
 	  --tcl $(ECO1)/eco1_patch.tcl --report $(ECO1)/eco1_diff.rpt
 
+# The layout ECO in four stages, each with its own database: placement (6_eco1_placed.odb),
+# route of the changed nets (6_eco1_routed.odb), sizing of the new logic on the route's
+# extraction (6_eco1_sized.odb), antenna diodes (6_eco1.odb). eco1-layout runs them all;
+# eco1-route, eco1-size and eco1-finish each run one stage on the previous one's database.
 eco1-layout: eco1-diff
 	@mkdir -p $(ECO1_LAYOUT)
 	$(ECO1_ENV) ECO1_START_DB=$(ECO1_START)/6_final.odb ECO1_PATCH=$(ECO1)/eco1_patch.tcl \
 	  $(TIME) $(OPENROAD) eco/eco1_layout.tcl > $(ECO1_LAYOUT)/6_eco1.log 2>&1 \
 	  || { tail -n 20 $(ECO1_LAYOUT)/6_eco1.log; exit 1; }
 	grep '^eco1' $(ECO1_LAYOUT)/6_eco1.log | grep -v spliced
-	$(ECO1_ENV) $(TIME) $(OPENROAD) eco/eco1_finish.tcl > $(ECO1_LAYOUT)/6_eco1_finish.log 2>&1 \
-	  || { tail -n 20 $(ECO1_LAYOUT)/6_eco1_finish.log; exit 1; }
-	grep '^eco1' $(ECO1_LAYOUT)/6_eco1_finish.log
+	$(eco1_route)
+	$(eco1_size)
+	$(eco1_finish)
+
+define eco1_route
+$(ECO1_ENV) $(TIME) $(OPENROAD) eco/eco1_route.tcl > $(ECO1_LAYOUT)/6_eco1_route.log 2>&1 \
+  || { tail -n 20 $(ECO1_LAYOUT)/6_eco1_route.log; exit 1; }
+grep '^eco1' $(ECO1_LAYOUT)/6_eco1_route.log
+endef
+
+define eco1_size
+for corner in $(CORNERS); do \
+  EXTRACT_CORNER=$$corner EXTRACT_DB=$(ECO1_LAYOUT)/6_eco1_routed.odb \
+    EXTRACT_SPEF=$(ECO1_LAYOUT)/6_eco1_routed_$$corner.spef \
+    $(OPENROAD) $(SCRIPTS)/extract.tcl > $(ECO1_LAYOUT)/6_eco1_routed_$$corner.spef.log 2>&1 \
+    || { tail -n 5 $(ECO1_LAYOUT)/6_eco1_routed_$$corner.spef.log; exit 1; }; \
+done
+$(ECO1_ENV) $(TIME) $(OPENROAD) eco/eco1_size.tcl > $(ECO1_LAYOUT)/6_eco1_size.log 2>&1 \
+  || { tail -n 20 $(ECO1_LAYOUT)/6_eco1_size.log; exit 1; }
+grep '^eco1' $(ECO1_LAYOUT)/6_eco1_size.log | grep -v 'no room\|largest size'
+endef
+
+define eco1_finish
+$(ECO1_ENV) $(TIME) $(OPENROAD) eco/eco1_finish.tcl > $(ECO1_LAYOUT)/6_eco1_finish.log 2>&1 \
+  || { tail -n 20 $(ECO1_LAYOUT)/6_eco1_finish.log; exit 1; }
+grep '^eco1' $(ECO1_LAYOUT)/6_eco1_finish.log
+endef
+
+.PHONY: eco1-route eco1-size eco1-finish
+eco1-route:
+	$(eco1_route)
+eco1-size:
+	$(eco1_size)
+eco1-finish:
+	$(eco1_finish)
 
 # The placed database alone, before the route
 eco1-placed: eco1-diff

@@ -1,6 +1,6 @@
 # Engineering change 1: antenna diodes on the routed ECO, then the final database
 
-set stage_db $::env(OUT_DIR)/6_eco1_routed.odb
+set stage_db $::env(OUT_DIR)/6_eco1_sized.odb
 source $::env(FLOW_SCRIPTS)/common.tcl
 set_routing_layers -signal met1-met4 -clock met1-met4
 
@@ -54,7 +54,7 @@ proc filler_runs {} {
 proc place_diode {diode point runs_name} {
   upvar $runs_name runs
   lassign $point px py
-  set width [$::diode_master getWidth]
+  set width [[$diode getMaster] getWidth]
   set best ""
   dict for {y entries} $runs {
     set dy [expr {abs($y - $py)}]
@@ -130,8 +130,10 @@ proc place_diode {diode point runs_name} {
 
 set refilled 0
 set diodes 0
-set route_args [list -output_drc $out_dir/6_eco1_drc.rpt -output_maze $out_dir/6_eco1_maze.log \
-  -droute_end_iter 64 -verbose 1]
+set buffers 0
+set diode_pins {}
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+source $::env(ECO1_SCRIPTS)/eco1_reroute.tcl
 for {set round 1} {$round <= 4} {incr round} {
   set pins [antenna_pins $round]
   puts "eco1: antenna check $round, [llength $pins] pins over their ratio"
@@ -139,10 +141,10 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
   if {$round == 4} {
-    fail "antenna violations remain after three rounds of diodes"
+    fail "antenna violations remain after three rounds of diodes and buffers"
   }
-  global_route -start_incremental
   set runs [filler_runs]
+  set diode_nets {}
   foreach entry $pins {
     lassign $entry net_name pin_name
     set net [$block findNet $net_name]
@@ -156,16 +158,34 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$net eq "NULL" || $iterm eq "NULL"} {
       fail "antenna pin $pin_name of $net_name not found"
     }
-    set diode [odb::dbInst_create $block $diode_master ECO1_DIODE_$diodes]
-    place_diode $diode [centre_of [$iterm getInst]] runs
-    [$diode findITerm DIODE] connect $net
-    incr diodes
+    if {[dict exists $diode_pins $pin_name]} {
+      # A pin still over its ratio after a diode takes a buffer beside it instead, which
+      # leaves it only a short wire: in trial s13 the scan input of
+      # u_tree_engine.node_word[40] stayed at a met2 side ratio of 504 with three diodes
+      set buffer [odb::dbInst_create $block $buffer_master ECO1_ANTENNA_BUF_$buffers]
+      set short [odb::dbNet_create $block ECO1_ANTENNA_NET_$buffers]
+      place_diode $buffer [centre_of [$iterm getInst]] runs
+      $iterm disconnect
+      $iterm connect $short
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $short
+      dict set diode_nets [$short getName] $short
+      puts "eco1: [$buffer getName] in front of $pin_name"
+      incr buffers
+    } else {
+      set diode [odb::dbInst_create $block $diode_master ECO1_DIODE_$diodes]
+      place_diode $diode [centre_of [$iterm getInst]] runs
+      [$diode findITerm DIODE] connect $net
+      dict set diode_pins $pin_name 1
+      incr diodes
+    }
+    dict set diode_nets [$net getName] $net
   }
   global_connect
-  global_route -end_incremental -verbose
-  detailed_route {*}$route_args
+  # A net that takes a diode or a buffer is routed again in full
+  eco1_route [dict values $diode_nets] antenna_$round
 }
-puts "eco1: $diodes diodes placed, $refilled fillers put back around them"
+puts "eco1: $diodes diodes and $buffers buffers placed, $refilled fillers put back around them"
 
 check_legal_placement
 set npc [npc_pairs]

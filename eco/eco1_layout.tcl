@@ -77,10 +77,6 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The router's guides are loaded ahead of every edit, so only the nets that change are
-# routed again
-global_route -start_incremental
-progress "guides loaded"
 
 # New cells
 # Registers take their scan twins here, since the back end scan insertion does not run
@@ -152,6 +148,14 @@ proc input_location {ref} {
   return ""
 }
 
+# A signal that release 1.1 carries on many buffered copies, such as the scan enable or a
+# reset, is at hand everywhere, so it does not pull a new cell towards any one copy. In
+# trial r6 the MARGIN clock gate followed the scan enable port and stood 1.5 mm from its
+# enable's logic.
+proc distributed {ref} {
+  return [expr {[lindex $ref 0] eq "old" && [llength [lindex $ref 1]] > 4}]
+}
+
 # Clock leaves of release 1.1
 # A leaf is ungated when its driver reaches the clock port through clock buffers and
 # inverters alone. Each ungated leaf is kept with the registers that it clocks.
@@ -178,6 +182,12 @@ proc root_of {net} {
   dict set ::leaf_root [$net getName] $root
   return $root
 }
+# Release 1.1 taps its clock gates off the tree ahead of the registers' leaves, to make up
+# for the gate's own delay, so a new clock gate joins the nearest net that clocks an old
+# gate, and a new register the nearest net that clocks an old register.
+proc sink_kind {inst} {
+  return [expr {[string match *lclkp* [[$inst getMaster] getName]] ? "gate" : "register"}]
+}
 set leaf_sinks {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -190,15 +200,15 @@ foreach inst [$block getInsts] {
   }
   set root [root_of $net]
   if {$root ne ""} {
-    dict lappend leaf_sinks $root [list [centre_of $inst] $net]
+    dict lappend leaf_sinks [list $root [sink_kind $inst]] [list [centre_of $inst] $net]
   }
 }
-proc nearest_leaf {port point} {
-  if {![dict exists $::leaf_sinks $port]} {
-    fail "no ungated leaf of $port"
+proc nearest_leaf {port kind point} {
+  if {![dict exists $::leaf_sinks [list $port $kind]]} {
+    fail "no ungated leaf of $port that clocks a $kind"
   }
   set best ""
-  foreach sink [dict get $::leaf_sinks $port] {
+  foreach sink [dict get $::leaf_sinks [list $port $kind]] {
     lassign $sink location net
     set cost [distance $location $point]
     if {$best eq "" || $cost < $best_cost} {
@@ -223,6 +233,7 @@ while {[llength $pending]} {
     if {[dict exists $connections CLK] && [lindex [dict get $connections CLK] 0] eq "new"} {
       set inputs [list CLK [dict get $connections CLK]]
     }
+    set spread {}
     foreach {pin ref} $inputs {
       set mterm [[$inst findITerm $pin] getMTerm]
       if {[$mterm getIoType] ne "INPUT" || [lindex $ref 0] eq "clock"} {
@@ -231,6 +242,8 @@ while {[llength $pending]} {
       set point [input_location $ref]
       if {$point eq ""} {
         incr waiting
+      } elseif {[distributed $ref]} {
+        lappend spread $point
       } else {
         lappend points $point
       }
@@ -238,6 +251,9 @@ while {[llength $pending]} {
     if {$waiting} {
       lappend next $name
       continue
+    }
+    if {![llength $points]} {
+      set points $spread
     }
     if {![llength $points]} {
       fail "cell $name has no placed fanin"
@@ -317,6 +333,9 @@ for {set pass 0} {$pass < 20} {incr pass} {
         continue
       }
       set io [[[$inst findITerm $pin] getMTerm] getIoType]
+      if {$io eq "INPUT" && [distributed $ref]} {
+        continue
+      }
       if {$io eq "INPUT"} {
         set point [input_location $ref]
         if {$point ne ""} {
@@ -354,6 +373,12 @@ for {set pass 0} {$pass < 20} {incr pass} {
   }
 }
 puts [format "eco1: targets relaxed in %d passes, last move %.1f um" [expr {$pass + 1}] [expr {$moved / double($dbu)}]]
+dict for {name entry} $new_cells {
+  if {[lindex $entry 1] eq "register"} {
+    lassign [dict get $target $name] x y
+    puts [format "eco1: target of %s at %.0f %.0f um" $name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
 
 progress "targets set"
 
@@ -531,9 +556,9 @@ dict for {name entry} $new_cells {
         }
       }
       clock {
-        # A new clock pin joins the leaf of the nearest register of release 1.1 that
-        # the port's tree reaches through buffers alone
-        set net [nearest_leaf $value [centre_of $inst]]
+        # A new clock pin joins the leaf of the nearest register (or gate, for a gate) of
+        # release 1.1 that the port's tree reaches through buffers alone
+        set net [nearest_leaf $value [sink_kind $inst] [centre_of $inst]]
         puts "eco1: $name/$pin joins clock leaf [$net getName]"
       }
       const {
@@ -654,8 +679,7 @@ while {[llength $work]} {
   lappend removed [$inst getName]
   odb::dbInst_destroy $inst
 }
-# Nets left with no pin are destroyed only after the incremental route, since the
-# router keeps them on its list of changed nets and crashed on a destroyed one.
+# Nets left with no pin are removed by the route stage (eco1_route.tcl).
 set empty_nets {}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -793,6 +817,37 @@ dict for {name entry} $new_cells {
 puts "eco1: $spliced scan flops spliced, flops per chain after [dict values $lengths]"
 
 progress "scan flops spliced"
+
+# Gated clocks
+# Under every clock gate of release 1.1 the tree builder put a clkbuf_16 that drives the
+# gate's registers. A new gate's net gets one too, next to the gate: in trial s9 the MARGIN
+# gate drove its 12 flops itself, and their clock pins came to 191 ps of slew at tt.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match *lclkp* [[$inst getMaster] getName]] || [dict exists $start_cells [$inst getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    fail "new clock gate [$inst getName] drives nothing"
+  }
+  set sinks [lsearch -all -inline -not [$gated getITerms] [$inst findITerm GCLK]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] \
+                eco1_clkbuf_[$gated getName]]
+  set leaf [odb::dbNet_create $block [$gated getName]_leaf]
+  $leaf setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $leaf
+  place_near $buffer [centre_of $inst]
+  touch $gated
+  touch $leaf
+  incr gate_buffers
+  puts "eco1: [$buffer getName] drives the [llength $sinks] sinks of [$inst getName]"
+}
 
 # Isolation of release 1.1's nets
 # A net of release 1.1 that now also feeds new cells, or registers whose inputs changed,
@@ -959,6 +1014,11 @@ proc new_logic_figures {label} {
 # On the extracted route of trial r4 the tie flag's path came out 0.45 ns slower than on
 # this estimate, so the new logic is repaired to 0.6 ns of setup slack. Paths of release
 # 1.1 cannot be changed here and stay as they are.
+# The cells are legalized once before the first repair. Sized on their provisional spots,
+# where many stand on top of each other, the repair strung buffers that legalization then
+# scattered: trial s2 had seven on a 50 um net of the tie flag, for 1.8 ns.
+legalize
+new_logic_figures "legalized"
 for {set round 1} {$round <= 2} {incr round} {
   freeze_start 1
   estimate_parasitics -placement
@@ -1102,83 +1162,19 @@ if {[info exists ::env(ECO1_STOP)] && $::env(ECO1_STOP) eq "placed"} {
   exit
 }
 
-# Neighbours
-# Old wires on met1, and vias down to li1, that cross a new cell would block its pin
-# access, so those nets lose their wires too and are routed again in their old guides.
+# New cells, for the sizing stage and the picture
 set boxes [open $out_dir/eco1_boxes.txt w]
 foreach inst $new_insts {
   set box [$inst getBBox]
   puts $boxes "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 close $boxes
-set skip [open $out_dir/eco1_skip.txt w]
-foreach name [dict keys $touched] {
-  puts $skip $name
-}
-close $skip
-write_def $out_dir/6_eco1_placed.def
-exec python3 $::env(ECO1_SCRIPTS)/eco1_neighbours.py --def $out_dir/6_eco1_placed.def \
-  --boxes $out_dir/eco1_boxes.txt --skip $out_dir/eco1_skip.txt --out $out_dir/eco1_neighbours.txt >@ stdout
-set neighbours {}
-set list [open $out_dir/eco1_neighbours.txt]
-foreach name [split [string trim [read $list]] "\n"] {
-  if {$name eq ""} {
-    continue
-  }
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ ""} $name]]
-  }
-  if {$net eq "NULL"} {
-    fail "neighbour net $name not found"
-  }
-  lappend neighbours $net
-}
-close $list
+# Nets left with no pin, which the route stage removes
 set figures [open $out_dir/eco1_changes.txt a]
-foreach net $neighbours {
-  puts $figures "neighbour [$net getName]"
+foreach net $empty_nets {
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    puts $figures "empty [$net getName]"
+  }
 }
 close $figures
-
-# Route
-# The neighbours are handed to the global router too, by taking one pin off and back on,
-# so it can move them out of the crowded cells of the ECO instead of keeping their old
-# guides.
-foreach net $neighbours {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-foreach net $neighbours {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco1: [llength $new_insts] cells added, [llength $removed] removed, [dict size $touched] nets routed again, [llength $neighbours] neighbours"
-global_route -end_incremental -congestion_iterations 20 -allow_congestion \
-  -congestion_report_file $out_dir/6_eco1_congestion.rpt -verbose
-foreach net $empty_nets {
-  odb::dbNet_destroy $net
-}
-progress "global route done"
-
-set route_args [list -output_drc $out_dir/6_eco1_drc.rpt -output_maze $out_dir/6_eco1_maze.log \
-  -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-progress "detailed route done"
-write_db $out_dir/6_eco1_routed.odb
-
-set violations [llength [regexp -all -inline -line {^\s*violation type:} [read [open $out_dir/6_eco1_drc.rpt]]]]
-if {$violations > 0} {
-  fail "the ECO route left $violations violations in 6_eco1_drc.rpt"
-}
+progress "placed"

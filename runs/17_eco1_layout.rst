@@ -33,9 +33,13 @@ Targets
      - ``eco/eco1_diff.py``: the netlist change against release 1.1's
        ``6_final.v``, as ``build/eco1/eco1_patch.tcl`` with a report
    * - ``eco1-layout``
-     - ``eco/eco1_layout.tcl`` (placement, sizing, route into
-       ``6_eco1_routed.odb``), then ``eco/eco1_finish.tcl`` (antenna diodes,
-       ``6_eco1.odb`` and ``6_eco1.v``)
+     - four stages, each with its database: ``eco/eco1_layout.tcl``
+       (placement and sizing on the estimate, ``6_eco1_placed.odb``),
+       ``eco/eco1_route.tcl`` (the changed nets, ``6_eco1_routed.odb``),
+       ``eco/eco1_size.tcl`` (sizing and repeaters on the extracted route,
+       ``6_eco1_sized.odb``), ``eco/eco1_finish.tcl`` (antenna diodes,
+       ``6_eco1.odb`` and ``6_eco1.v``); ``eco1-route``, ``eco1-size`` and
+       ``eco1-finish`` rerun one stage
    * - ``eco1-gds``
      - DEF and GDS of ``6_eco1.odb``, streamed as the flow's GDS is
    * - ``eco1-compare``
@@ -108,60 +112,82 @@ sources, with its own output folder (run ``eq5``)::
 Placement
 ---------
 
-No cell of release 1.1 moves or changes size. The script:
+No cell of release 1.1 moves or changes size. The layout stage
+(``eco1_layout.tcl``):
 
 1. Creates the new cells, the flops as their scan twins, and gives each a
    target: first the mean of its inputs, then, over up to 20 passes, the mean
    of every cell it connects to, loads included, with the old cells held.
-   The ``MARGIN`` flops stay with their gate, which keeps the gated clock net
+   A signal that release 1.1 carries on more than four buffered copies (the
+   scan enable, the resets) pulls no cell: in trial ``r6`` the ``MARGIN``
+   clock gate followed the ``scan_en`` port and stood 1.5 mm from its
+   enable's logic, which is where the -1.054 ns came from. Its target is now
+   next to the register block (2,746, 972 um in trial ``s9``). The
+   ``MARGIN`` flops stay with their gate, which keeps the gated clock net
    short.
 2. Connects each input. Where several old nets carry the same signal
-   (buffered copies), the one whose driver lies nearest is taken. A new clock
-   pin joins the nearest register's ungated leaf of ``clk``, and the gate
-   joins ``clknet_leaf_344_clk_regs`` (trial ``r6``).
+   (buffered copies), the one whose driver lies nearest is taken. A new flop
+   joins the nearest leaf of ``clk`` that clocks an old register, and the new
+   clock gate the nearest net that clocks an old clock gate: release 1.1
+   taps its gates off the tree ahead of the registers' leaves, to make up for
+   the gate's delay. The ``MARGIN`` gate joins ``delaynet_14_clk``, beside
+   the scale register's gate, and the ``win_q`` flops
+   ``clknet_leaf_320_clk_regs``.
 3. Removes the old gates left without loads (449) and splices the 16 new
    flops into the shortest chains, ahead of each chain's nearest ``clk``
-   flop (chains 586/586/586/585/586/586/586/586). Each new flop takes the
+   flop (chains 586/586/586/586/586/585/586/586). Each new flop takes the
    scan enable of the nearest old scan flop.
 4. Isolates release 1.1's nets. An old net that now feeds new cells, or a
    register whose input changed, hands them to a new ``buf_2`` at its driver
-   (469 nets). A new net that reaches old cells drives them through a
-   ``buf_4`` placed among them (134 nets). Every net that the repair may
+   (470 nets). A new net that reaches old cells drives them through a
+   ``buf_4`` placed among them (132 nets). Every net that the repair may
    change then has new cells alone.
-5. Sizes the new logic twice on the placement estimate, with every old cell
-   and every net with an old pin ``dont_touch``: ``repair_design`` with 20%
-   margins, ``repair_timing -setup`` to 0.6 ns and ``-hold`` to 0.05 ns.
-   Trial ``r4``'s tie flag came out 0.45 ns slower extracted than estimated,
-   which is where the 0.6 ns comes from. In trial ``r6`` the second pass
-   ends at setup +0.051 ns (a path of release 1.1), hold +0.018 ns and 3
-   slew pins on the estimate, and the tie flag at +0.617 ns.
+5. Legalizes the new cells once, then sizes them twice on the placement
+   estimate, with every old cell and every net with an old pin
+   ``dont_touch``: ``repair_design`` with 20% margins, ``repair_timing
+   -setup`` to 0.6 ns and ``-hold`` to 0.05 ns, each round legalized again.
+   Sized on their provisional spots, where many stand on top of each other,
+   the repair strung buffers that legalization then scattered: trial ``s2``
+   had seven buffers on a 50 um net of the tie flag, for 1.8 ns.
 6. Legalizes every new cell into the filler nearest its place, with two
    filler sites either side, and a cost of 3 um for each new cell already in
    the same 25 um square, so the new cells spread over the free space
-   instead of crowding the few tracks that the old routing leaves there
-   (trial ``r6``: furthest 27.4 um from where the repair left a cell).
+   instead of crowding the few tracks that the old routing leaves there.
 7. Takes out only the filler under the new cells and their spare sites, and
    fills the rest of those spans and the holes of removed gates again with
    ``ECO1_FILLER_*`` cells.
 
-Route and antennas
-------------------
+Route, sizing and antennas
+--------------------------
 
-Every net on a new cell and every old net whose pins changed is given to the
-incremental global route. Old wires on met1, and vias down to li1, that
-cross a new cell would block its pin access, so ``eco/eco1_neighbours.py``
-finds those nets in the placed DEF, and they lose their wires too and are
-routed again in their old guides. The global route is allowed to end with
-overflow (trial ``r4``: 407 gcell overflows, all around the new cells), since
-without that it did not finish in 30 minutes on trials ``r2`` and ``r3``,
-and the detailed router cleared every violation in each trial.
+The route stage (``eco1_route.tcl``) gives the router every net on a new
+cell and every old net whose pins changed (2,283 in trial ``s9``): their
+wires are destroyed, a global route runs on the nets without wires, and the
+detailed route follows (``eco1_reroute.tcl``). The global router takes
+every other net's wires off its capacity: with release 1.1's wires in place
+the original resources of ``s5``'s placed database are 1,998,072, against
+2,348,405 with every signal wire removed (run ``gx``), and the route ends
+with no overflow. Old wires that cross a new cell stay in place, and the
+detailed router moves only what blocks a new pin. Trial ``s5`` rerouted the
+1,336 nets whose met1 crossed a new cell as well, and 17 of them, weak old
+drivers on longer wires, ended over the slew limit; without them (trial
+``s7r``) none did.
 
-The rerouted nets broke 69 antenna ratios in trial ``r4``, and the filler
-leaves no site for ``repair_antennas`` to legalize a diode (DPL-0036 on the
-first trial). ``eco1_finish.tcl`` therefore reads the checker's own report,
-puts a ``diode_2`` on each failing pin into the nearest filler that holds it,
-refills around it under ``ECO1_FILLER_D*``, and routes again, up to three
-rounds. In trial ``r4`` one round placed 71 diodes and left no violation.
+The sizing stage (``eco1_size.tcl``) extracts the routed database at both
+corners with the flow's ``extract.tcl`` and gives each new cell that drives
+a net over its slew or capacitance limit, or that lies on a path with less
+than 0.1 ns of setup slack, the next size of its family, in up to four
+rounds. The cell grows into the filler beside it, on either side, keeping
+one filler site each side; a cell without room keeps its size. The nets of
+the resized cells are then routed again. Cells of release 1.1 are never
+touched.
+
+The rerouted nets break antenna ratios, and the filler leaves no site for
+``repair_antennas`` to legalize a diode (DPL-0036 on the first trial).
+``eco1_finish.tcl`` therefore reads the checker's own report, puts a
+``diode_2`` on each failing pin into the nearest filler that holds it,
+refills around it under ``ECO1_FILLER_D*``, and routes those nets again, up
+to three rounds.
 
 Trials
 ------
@@ -203,6 +229,66 @@ Trials
    * - ``r6``
      - new logic repaired to 0.6 ns of setup slack
      - tie flag +0.617 ns on the estimate; sign-off below
+   * - ``r7``
+     - ``r6`` with a layer adjustment set before ``-start_incremental``
+     - extraction equal to ``r6``'s but for the date line
+   * - ``s1``, ``s2``
+     - old nets held as special wiring for the route (below); targets that
+       ignore distributed signals; clock leaves by kind
+     - ``s1`` stopped on a check of its own (patches of removed nets),
+       ``s2`` with DRT-0218 on the held nets' old guides
+   * - ``s3``, ``s6``
+     - held nets typed as supplies (so the global router counts them),
+       their guides removed, in ``s6`` their pins disconnected; the new
+       cells legalized before the first repair
+     - global route with no overflow, but the detailed route stayed at 120
+       to 127 met1 spacing violations between held and routed nets, none
+       near a new cell; ``s3``'s copy with seven iterations stopped with
+       DRT-0300 (no preferred access point). Held routing was dropped.
+   * - ``gx``
+     - global route alone on ``s5``'s placed database: release 1.1's wires
+       in place, removed, held as special signal nets, held as supplies
+     - original resources 1,998,072, 2,348,405, 2,347,496 and 1,997,145:
+       the global router counts ordinary wires and supply wiring, not the
+       special wiring of a signal net
+   * - ``s5``
+     - ``s3``'s placement; plain global route of the changed nets and the
+       1,336 neighbours
+     - routed clean; extracted setup -0.249 ns (the tie flag), 275 slew
+       pins on 93 nets (70 changed nets, 17 neighbours, 6 others); design
+       wire 3,061,523 um against ``r6``'s 3,154,291
+   * - ``s7r``
+     - as ``s5``, no neighbours
+     - routed clean; 216 slew pins, setup -0.253 ns
+   * - ``s8``
+     - ``s5`` through the new sizing stage
+     - 62 cells upsized, 28 without room; setup +0.124 ns (a path of
+       release 1.1), 180 slew pins
+   * - ``s9``
+     - no neighbours; the sizing stage; from the start
+     - 65 cells upsized; sign-off of frozen, placement, clocks, slack,
+       electrical, equiv, rtl, routing, antenna and goals: slack passes
+       (48 of 48, setup +0.111 ns, hold +0.091 ns), electrical 104 pins
+       (worst 0.776 ns), clocks 12 pins (the ``MARGIN`` flops, 191 ps at
+       tt, driven by their gate alone), frozen and goals from ``r6``
+   * - ``s10``
+     - ``s9``'s route with repeaters (buf_8 where the guides lie as far
+       from the driver as from the furthest load) on the nets still over
+       their limit
+     - 41 repeaters; electrical 22 pins (worst 0.632 ns before a repeater),
+       clocks as ``s9``; see below
+   * - ``s12``
+     - a ``clkbuf_16`` under the new clock gate, as the tree builder put
+       under every gate of release 1.1
+     - stopped after its sizing stage for ``s13``
+   * - ``s13``
+     - ``s12``'s route; each repeater a buf_12 next to its driver; an
+       antenna pin that keeps its ratio with a diode gets a buffer in front
+     - 72 cells upsized, 43 repeaters, 230 nets routed again; the first
+       antenna stage stopped on the scan input of
+       ``u_tree_engine.node_word[40]`` (met2 side ratio 504 with three
+       diodes), which led to the buffer; the build folder was lost before
+       the second antenna stage ended, so this trial has no sign-off
 
 Sign-off of trial r4
 --------------------
@@ -331,29 +417,31 @@ router and 1,604 neighbours.
 Layout picture of trial ``r6``, new cells highlighted:
 ``runs/eco1_r6.png``.
 
-What the misses come from
--------------------------
+What the misses of trial r6 came from
+-------------------------------------
 
-- Slew: the global router does not see the wires of release 1.1. In a fresh
-  session, ``global_route -start_incremental`` starts with no demand at all
-  (a Python trial of ours that marked nets dirty routed nothing), a full
-  ``global_route`` of ``p4``'s placed database counted only the 1,629 new
-  nets, and a layer adjustment set before ``-start_incremental`` left the
-  route unchanged (trial ``r7``: its extraction equals ``r6``'s but for the
-  date line). Its guides for the ECO's nets therefore cross areas whose tracks the
-  old wires fill, and the detailed router detours. ``eco1_iso_net_97``, a
-  200 um hop from ``eco1_iso_97`` to ``eco1__67977_``, ends at 1.779 ns. A
-  stage that sizes and buffers the new nets on the extracted route, as the
-  flow's own ECO does, is the next step.
-- Setup: the ``MARGIN`` gate's enable (-1.054 ns), the tie flag (-0.111 ns
-  at ``out_word[14]``) and one read-back bit (-0.060 ns) miss on the same
-  detours.
+This section was written from trial ``r6`` and is corrected where later
+trials showed otherwise.
+
+- Slew: the ECO's nets and many old ones detoured in the detailed route.
+  ``eco1_iso_net_97``, a 200 um hop from ``eco1_iso_97`` to
+  ``eco1__67977_``, ended at 1.779 ns; old nets that lost a pin or crossed a
+  new cell were routed again in full and lengthened (``_31500_``: 72 fF in
+  release 1.1, 300 fF). This record first said that the global router does
+  not see release 1.1's wires. Run ``gx`` shows that it does: they come off
+  its capacity before the route, not into its demand, which is why a fresh
+  session showed no demand. What ``r6`` had was an incremental route that
+  ended with 73 overflows and 1,452 neighbours given to the router. A plain
+  global route of the changed nets alone ends with none (trials ``s5`` and
+  ``s9``).
+- Setup: the ``MARGIN`` gate's enable (-1.054 ns) came from the gate's
+  target, which followed the ``scan_en`` port; the tie flag (-0.111 ns) and
+  one read-back bit (-0.060 ns) from the detours and from buffers that the
+  legalization had scattered.
 - Clocks: ``clknet_leaf_320_clk_regs`` took the four ``win_q`` flops and its
-  slew at tt rose over 150 ps. A new sink needs a leaf with room, or a clock
-  buffer of its own.
+  slew at tt rose over 150 ps.
 - Frozen: the exceptions came from trial ``r4``, whose netlist change
-  removed ``_42830_``; ``r6``'s keeps it, so the name matched nothing. The
-  configuration is now written from ``r6``.
+  removed ``_42830_``; ``r6``'s keeps it, so the name matched nothing.
 
 Not done
 --------
