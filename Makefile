@@ -445,16 +445,21 @@ $(ECO1_ENV) $(TIME) $(OPENROAD) eco/eco1_route.tcl > $(ECO1_LAYOUT)/6_eco1_route
 grep '^eco1' $(ECO1_LAYOUT)/6_eco1_route.log
 endef
 
+# Three passes, each on the previous database extracted at both corners (eco1_size.tcl)
+ECO1_SIZE_PASSES := 3
 define eco1_size
-for corner in $(CORNERS); do \
-  EXTRACT_CORNER=$$corner EXTRACT_DB=$(ECO1_LAYOUT)/6_eco1_routed.odb \
-    EXTRACT_SPEF=$(ECO1_LAYOUT)/6_eco1_routed_$$corner.spef \
-    $(OPENROAD) $(SCRIPTS)/extract.tcl > $(ECO1_LAYOUT)/6_eco1_routed_$$corner.spef.log 2>&1 \
-    || { tail -n 5 $(ECO1_LAYOUT)/6_eco1_routed_$$corner.spef.log; exit 1; }; \
+for pass in $$(seq $(ECO1_SIZE_PASSES)); do \
+  db=$$([ $$pass = 1 ] && echo routed || echo sized_$$((pass - 1))); \
+  for corner in $(CORNERS); do \
+    EXTRACT_CORNER=$$corner EXTRACT_DB=$(ECO1_LAYOUT)/6_eco1_$$db.odb \
+      EXTRACT_SPEF=$(ECO1_LAYOUT)/6_eco1_$${db}_$$corner.spef \
+      $(OPENROAD) $(SCRIPTS)/extract.tcl > $(ECO1_LAYOUT)/6_eco1_$${db}_$$corner.spef.log 2>&1 \
+      || { tail -n 5 $(ECO1_LAYOUT)/6_eco1_$${db}_$$corner.spef.log; exit 1; }; \
+  done; \
+  $(ECO1_ENV) ECO1_SIZE_PASS=$$pass ECO1_SIZE_PASSES=$(ECO1_SIZE_PASSES) $(TIME) $(OPENROAD) eco/eco1_size.tcl > $(ECO1_LAYOUT)/6_eco1_size_$$pass.log 2>&1 \
+    || { tail -n 20 $(ECO1_LAYOUT)/6_eco1_size_$$pass.log; exit 1; }; \
+  grep '^eco1' $(ECO1_LAYOUT)/6_eco1_size_$$pass.log | grep -v 'no room\|largest size'; \
 done
-$(ECO1_ENV) $(TIME) $(OPENROAD) eco/eco1_size.tcl > $(ECO1_LAYOUT)/6_eco1_size.log 2>&1 \
-  || { tail -n 20 $(ECO1_LAYOUT)/6_eco1_size.log; exit 1; }
-grep '^eco1' $(ECO1_LAYOUT)/6_eco1_size.log | grep -v 'no room\|largest size'
 endef
 
 define eco1_finish

@@ -1,13 +1,21 @@
 # Engineering change 1: sizing of the new logic on the extracted route
 # The layout stage sizes the new logic on the placement estimate. On the routed database,
 # extracted at both corners (the flow's extract.tcl), a new cell that drives a net over
-# its slew or capacitance limit, or that lies on a path short of setup, takes the next size
-# of its family. It grows into the filler beside it, which every new cell has, keeping one
-# filler site on that side; a cell with no room keeps its size. Cells of release 1.1 are
-# never touched. The nets of every resized cell are then routed again, as the route stage
-# routes the changed nets.
+# its slew target or capacitance limit, or that lies on a path short of setup, takes the
+# next size of its family. It grows into the filler beside it, which every new cell has,
+# keeping one filler site on that side; a cell with no room keeps its size. Cells of
+# release 1.1 are never touched. The nets of every resized cell are then routed again, as
+# the route stage routes the changed nets.
+#
+# The stage runs in passes (ECO1_SIZE_PASS of ECO1_SIZE_PASSES): each later pass reads the
+# one before's database, extracted again, and mends what that pass's route and repeaters
+# left. Pass 1 reads 6_eco1_routed.odb, pass N writes 6_eco1_sized_N.odb, and the last
+# pass 6_eco1_sized.odb.
 
-set stage_db $::env(OUT_DIR)/6_eco1_routed.odb
+set pass $::env(ECO1_SIZE_PASS)
+set stage_in [expr {$pass == 1 ? "routed" : "sized_[expr {$pass - 1}]"}]
+set stage_out [expr {$pass == $::env(ECO1_SIZE_PASSES) ? "sized" : "sized_$pass"}]
+set stage_db $::env(OUT_DIR)/6_eco1_$stage_in.odb
 source $::env(FLOW_SCRIPTS)/common.tcl
 set_routing_layers -signal met1-met4 -clock met1-met4
 source $::env(ECO1_SCRIPTS)/eco1_reroute.tcl
@@ -18,8 +26,17 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-  read_spef -corner $corner $out_dir/6_eco1_routed_$corner.spef
+  read_spef -corner $corner $out_dir/6_eco1_${stage_in}_$corner.spef
 }
+# Slew target
+# A net that a new cell drives is sized to 0.45 ns, 50 ps inside the constraints' 0.5 ns:
+# in trial s14 the nets that the repeaters' route and the antenna diodes changed after
+# this stage ended up to 34 ps over the limit (28 pins), and one weak driver whose
+# repeater stood 25 um away at 0.602 ns. A net that a cell of release 1.1 drives is taken
+# only over 0.49 ns, which leaves the nets that release 1.1 closed as they are.
+set new_target 0.45
+set old_target 0.49
+set_max_transition $new_target [current_design]
 
 # The new cells, as the layout stage listed them
 set new_cells {}
@@ -41,6 +58,12 @@ while {[gets $list line] >= 0} {
   dict set new_cells [get_full_name $cell] $inst
 }
 close $list
+# The first pass's repeaters are new cells too
+foreach inst [$block getInsts] {
+  if {[string match eco1_repeater_* [$inst getName]]} {
+    dict set new_cells [get_full_name [get_cells [$inst getName]]] $inst
+  }
+}
 puts "eco1: [dict size $new_cells] new cells"
 
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -91,7 +114,8 @@ proc fill_span {x0 x1 y orient} {
         break
       }
     }
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ECO1_FILLER_S$::refilled]
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] \
+                ECO1_FILLER_S${::pass}_$::refilled]
     $inst setOrient $orient
     $inst setLocation $x0 $y
     $inst setPlacementStatus PLACED
@@ -193,28 +217,40 @@ proc upsize {inst} {
   return 1
 }
 
-# Drivers of nets over their slew or capacitance limit
+# Drivers of nets over their slew target or capacitance limit, without clock nets
 proc over_limit_drivers {} {
-  utl::teeStringBegin
-  report_check_types -max_slew -max_capacitance -violators
-  set report [utl::teeStringEnd]
   set drivers {}
-  foreach line [split $report \n] {
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    if {[get_ports -quiet $name] ne ""} {
-      set net [get_nets $name]
-    } else {
-      set net [get_nets -of_objects [get_pins $name]]
-    }
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] == 1} {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+  set parsed 0
+  foreach kind {-max_slew -max_capacitance} {
+    utl::redirectStringBegin
+    report_check_types $kind -violators
+    set report [utl::redirectStringEnd]
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)\s+[-\d.]+\s+([-\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> name value]} {
+        continue
+      }
+      incr parsed
+      if {[get_ports -quiet $name] ne ""} {
+        set net [get_nets $name]
+      } else {
+        set net [get_nets -of_objects [get_pins $name]]
+      }
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set cell [get_full_name [get_cells -of_objects $driver]]
+      if {$kind eq "-max_slew" && ![dict exists $::new_cells $cell] && $value <= $::old_target} {
+        continue
+      }
+      dict set drivers $cell [get_full_name $net]
     }
   }
-  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
-      && ![dict size $drivers]} {
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 && !$parsed} {
     fail "slew violations counted but none parsed from report_check_types"
   }
   return $drivers
@@ -225,7 +261,7 @@ proc figures {label} {
           [sta::worst_slack -max -corner ss_100C_1v60] [sta::worst_slack -min -corner ff_n40C_1v95] \
           [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-figures "routed"
+figures "pass $pass, $stage_in"
 
 for {set round 1} {$round <= 4} {incr round} {
   set changed 0
@@ -257,17 +293,21 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "eco1: [dict size $resized] new cells upsized, $no_room upsizes found no room, $refilled fillers put back"
 
 # Repeaters
-# A net still over its limit takes a buf_12 next to its driver, put into the nearest filler
-# with one filler site either side, which then drives the whole net. Its driver is a new
-# cell at its family's largest size or without room to grow, or a cell of release 1.1
-# whose net the route has made longer; clock nets are left to the clock checks. In trial
-# s10 the repeater stood where the net's guides lie as far from the driver as from the
-# furthest load, as the flow's own ECO places it, and the weak drivers still missed the
-# limit on the half net before it (22 pins, worst 0.632 ns).
+# A net still over its target takes a buffer next to its driver, put into the nearest
+# filler with one filler site either side, which then drives the whole net. Its driver is
+# a new cell at its family's largest size or without room to grow, or a cell of release
+# 1.1 whose net the route has made longer; clock nets are left to the clock checks. In
+# trial s10 the repeater stood where the net's guides lie as far from the driver as from
+# the furthest load, as the flow's own ECO places it, and the weak drivers still missed
+# the limit on the half net before it (22 pins, worst 0.632 ns). The buffer is a buf_12
+# where one fits within 10 um of the driver, else the largest of buf_8, buf_6 and buf_4
+# that does, else the one that fits nearest: in trial s14 a buf_12 25 um from an xor2_1
+# left that driver at 0.602 ns. A driver of size 4 or more drives a short wire well, so
+# its buffer may stand up to 50 um away: in trial s15 a buf_4 repeater, 29 um from the
+# buf_4 before it, drove five loads at 0.595 ns.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-proc place_in_filler {inst point} {
+proc find_filler {width point} {
   lassign $point px py
-  set width [[$inst getMaster] getWidth]
   set best ""
   set best_cost 0
   dict for {y entries} $::fillers_of {
@@ -296,6 +336,12 @@ proc place_in_filler {inst point} {
       set start [expr {$end + 1}]
     }
   }
+  return [list $best [expr {$best eq "" ? 1e18 : $best_cost}]]
+}
+
+proc place_in_filler {inst point} {
+  set width [[$inst getMaster] getWidth]
+  lassign [find_filler $width $point] best best_cost
   if {$best eq ""} {
     fail "no filler holds [$inst getName] near $point"
   }
@@ -334,10 +380,29 @@ dict for {cell name} [over_limit_drivers] {
   if {$net eq "NULL" || [$net isSpecial]} {
     continue
   }
-  set best [centre_of [[driver_of $net] getInst]]
-  set buffer eco1_repeater_[llength $repeaters]
+  set driver_inst [[driver_of $net] getInst]
+  set best [centre_of $driver_inst]
+  set reach [expr {[regexp {_(\d+)$} [[$driver_inst getMaster] getName] -> drive] && $drive >= 4 ? 50 : 10}]
+  set buffer_cell ""
+  set nearest ""
+  foreach size {12 8 6 4} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_$size]
+    set cost [lindex [find_filler [$master getWidth] $best] 1]
+    if {$cost <= $reach * $dbu} {
+      set buffer_cell sky130_fd_sc_hd__buf_$size
+      break
+    }
+    if {$nearest eq "" || $cost < $nearest_cost} {
+      set nearest sky130_fd_sc_hd__buf_$size
+      set nearest_cost $cost
+    }
+  }
+  if {$buffer_cell eq ""} {
+    set buffer_cell $nearest
+  }
+  set buffer eco1_repeater_p${pass}_[llength $repeaters]
   # insert_buffer appends a number to the names it is given
-  set made [insert_buffer -net [get_nets $name] -buffer_cell sky130_fd_sc_hd__buf_12 \
+  set made [insert_buffer -net [get_nets $name] -buffer_cell $buffer_cell \
     -location [list [expr {[lindex $best 0] / double($dbu)}] [expr {[lindex $best 1] / double($dbu)}]] \
     -buffer_name $buffer -net_name ${buffer}_net]
   set inst [sta::sta_to_db_inst $made]
@@ -345,7 +410,8 @@ dict for {cell name} [over_limit_drivers] {
     fail "repeater $buffer on $name was not made"
   }
   set moved [place_in_filler $inst $best]
-  puts [format "eco1: %s on %s (driver %s), %.1f um from the driver" [$inst getName] $name $cell \
+  puts [format "eco1: %s %s on %s (driver %s), %.1f um from the driver" [$inst getName] \
+          [[$inst getMaster] getName] $name $cell \
           [expr {$moved / double($dbu)}]]
   lappend repeaters $inst
 }
@@ -366,10 +432,10 @@ dict for {name inst} $resized {
   }
 }
 if {[dict size $nets]} {
-  eco1_route [dict values $nets] size
+  eco1_route [dict values $nets] size_$pass
 }
 puts "eco1: [dict size $nets] nets routed again"
-write_db $out_dir/6_eco1_sized.odb
+write_db $out_dir/6_eco1_$stage_out.odb
 
 set violations [llength [regexp -all -inline -line {^\s*violation type:} [read [open $out_dir/6_eco1_drc.rpt]]]]
 if {$violations > 0} {
