@@ -263,6 +263,61 @@ not reached.
      - 0
      - 467,626 cells
      - run eco1-layout
+   * - rel11-build
+     - a356eb6
+     - release 1.1's flow to GDS again on a clean clone, ``THREADS=8``, as
+       the ECO's start (its ECO stage: 30 cells added, 130 nets, as
+       ``pass10``)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - run eco1-layout
+   * - ihp-retry
+     - 6e0db9c
+     - ``signoff run signoff/curacao_dfc_ihp.toml``, every check: the
+       ``tool:`` rows tried again, each failed with its recorded line
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - README, Release 1.2
+   * - eco1 s14
+     - 6e0db9c
+     - ECO 1 on release 1.1, routed, sized in one pass, sign-off
+       (electrical 29 pins)
+     - +0.116 (sign-off)
+     - 0 (sign-off)
+     - +0.092 (sign-off)
+     - 0
+     - 0
+     - 465,406 cells
+     - run eco1-layout
+   * - eco1 s16
+     - 6bdc9e3
+     - ECO 1, sized in three passes, sign-off (all but record pass)
+     - +0.114 (sign-off)
+     - 0 (sign-off)
+     - +0.091 (sign-off)
+     - 0
+     - 0
+     - 466,052 cells
+     - run eco1-layout
+   * - eco1-rel
+     - 3a43ddd
+     - ``make eco1-all`` with ``ECO1_RECORD=1`` in run rel11-build's clone,
+       release 1.2: SIGNOFF PASS ``curacao_dfc-eco1``
+     - +0.114 (sign-off)
+     - 0 (sign-off)
+     - +0.091 (sign-off)
+     - 0
+     - 0
+     - 466,052 cells
+     - run eco1-layout
 
 Run ``function`` is sign-off's own check of the RTL at ``95c3495``
 (``signoff run signoff/curacao_dfc.toml --only lock,design,bench,mutants,coverage``):

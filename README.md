@@ -15,7 +15,15 @@ The picture shows run `pass10`, the release run of version 1.1 (commit
 `0c2bf07`): ten banks in two rows of five, the line-buffer pairs in columns 0
 to 3, the tree banks in column 4, and the logic in the band between the rows.
 
+Release 1.2 (commit `3a43ddd`) is release 1.1's routed block with
+engineering change 1, the near-tie `MARGIN` register, made as an ECO on the
+routed database. Its sign-off under `curacao_dfc-eco1` gives **SIGNOFF
+PASS** (run `eco1-rel`, section Release 1.2 below).
+
 ## Targets and results
+
+The figures of this section are release 1.1's (run `pass10`); release 1.2
+changes a few of them, as its section shows.
 
 Release 1.1 is **signed off on the sky130 level**. Its clean run `pass10` ends
 in **SIGNOFF PASS**: 30 of sign-off's checks pass, among them slack (setup
@@ -89,6 +97,16 @@ taps over the core; `make check-utilization`).
 
 ## Closed and open
 
+Closed in release 1.2 (run `eco1-rel`, commit `3a43ddd`):
+
+- Engineering change 1, the near-tie `MARGIN` register: function on both
+  levels, and the ECO on release 1.1's routed block signs off (SIGNOFF PASS
+  under `curacao_dfc-eco1`, 1,738 cells added, 449 removed, none moved or
+  resized, 3,558 nets rerouted). Trial `r6`'s misses (400 slew pins, setup
+  -1.054 ns, 7 clock pins over 150 ps) are gone: the changed nets get a
+  plain global route, the new logic is sized on the extracted route, and the
+  `MARGIN` flops hang under a clock buffer of their own.
+
 Closed in release 1.1, each with its figure in run `pass10` against release
 1.0 (run `pass7`):
 
@@ -125,16 +143,61 @@ Open:
 - The `scan_in` wires got longer with the new chain order (longest 1,208 um,
   under the slew limit); chains that start and end at the south edge would
   shorten both ends.
-- Engineering change 1 (the near-tie `MARGIN` register, for release 1.2) is
-  not released: its function passes on both levels, but the layout ECO on
-  release 1.1's routed block still fails sign-off's slack, electrical and
-  clocks checks (trial `r6`, below).
+- The ECO of release 1.2 costs 31 ps of setup on a path of release 1.1
+  (`node_word[26]` to a tree bank's address, +0.145 -> +0.114 ns), and
+  `clk`'s skew grows from 0.50 to 0.68 ns (limit 1.0 ns) with the new clock
+  buffer; neither was traced to its net.
 - The IHP level has no floorplan, supply nets or routing, so its layout and
   timing checks stay on `tool:` rows with the lines that sign-off printed;
   the stand-ins are `make sta-ihp` and `make early`. Its hold at the fast
   corner is -0.242 ns without any hold repair.
 
-## Engineering change 1 (for release 1.2, not released)
+## Release 1.2: engineering change 1
+
+Release 1.2 is commit `3a43ddd`. Its ECO on release 1.1's routed database
+**signs off**: run `eco1-rel` ends in
+
+    SIGNOFF PASS curacao_dfc-eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Run `eco1-rel` is `make eco1-all THREADS=8 ECO1_THREADS=8 ECO1_RECORD=1` on
+a clone of `3a43ddd` (function, IHP reference, netlist change, layout ECO,
+GDS, comparison, picture, own checks and sign-off). Its start, release 1.1's
+final database, was built in the same clone from a clean checkout of
+`a356eb6`, whose flow files are those of release 1.1 (run `rel11-build`), so
+no stage of the flow was redone. `record` is not applicable because the run
+wrote sign-off's figures: its 16 `curacao_dfc-eco1` rows are now in
+`runs/signoff.csv`. The record is `runs/17_eco1_layout.rst`, and the picture
+with the ECO's cells marked is `runs/eco1_rel.png`.
+
+Sign-off's frozen figures against release 1.1's final database: **1,738 cells
+added, 449 removed, 0 resized, 0 moved, and 3,558 nets rerouted**. The
+frozen check passes every item (placement, clock tree, pins, pin order,
+outline, met5, via4, listed), and the goals equal the figures of trial `s16`.
+
+| Figure | Release 1.1 (`pass10`) | Release 1.2 (`eco1-rel`) |
+|---|---|---|
+| Sign-off verdict (sky130) | SIGNOFF PASS, `curacao_dfc` | SIGNOFF PASS, `curacao_dfc-eco1` |
+| Setup at ss (func) | +0.145 ns | +0.114 ns (`node_word[26]` to a tree bank's address, a path of release 1.1) |
+| Hold, worst corner (func) | +0.087 ns | +0.091 ns |
+| Pins over the slew limit at ss, tt, ff | 0, 0, 0 | 0, 0, 0 |
+| Worst slew at ss | 0.489 ns (a bank address pin) | 0.489 ns (the same pin) |
+| Clock pin slew at tt | 126 ps | 126 ps |
+| `clk` skew (own check) | 0.50 ns | 0.68 ns |
+| Power at the workload | 133.93 mW | 134.04 mW |
+| Static IR drop | 0.24% | 0.24% |
+| Cell area | 453,026 um2 | 466,052 um2 |
+| Wire length | 2,899,330 um | 3,044,617 um |
+| Descriptor-to-result latency | 94 cycles | 95 cycles |
+
+The rows still pending are release 1.1's, unchanged: the IHP level's
+`tool:` rows (placement, macros, grid, routing, antenna, power, ir, drc, lvs,
+corners, parasitics, slack, clocks, electrical, sdc, constrained and
+exceptions, since the reference is synthesis only) and `ihp_hold` (-0.242 ns
+on release 1.1's IHP netlist without hold repair; -0.553 ns on the patched
+one, run `eco1-rel`). Sign-off was run again on the IHP level of release 1.1
+(run `ihp-retry`, commit `6e0db9c`, `signoff` 1.6d): every `tool:` row
+failed with the same line as before. The ECO's configuration has no pending
+row.
 
 The change adds the locked register `MARGIN` (`0x0003`) and sets the tie flag
 when another class sum lies within `MARGIN` of the greatest. Release 1.1's
@@ -152,27 +215,20 @@ nets, antenna diodes, GDS, own checks and sign-off under
   (1,064 of 1,064 lines, 433 of 434 branches), mutants (28 of 30, 19 of 20)
   and the change's three faults pass; the IHP reference meets 12.5 ns with
   +4.803 ns and passes gatesim.
-- Layout (trial `r6`, commit `168c435`, record `runs/17_eco1_layout.rst`,
-  picture `runs/eco1_r6.png`): 1,871 cells added and 449 removed, no cell of
-  release 1.1 moved or resized, 16 new flops spliced into the chains
-  (586/585), routed with no DRC violation and 78 antenna diodes. Sign-off
-  gave SIGNOFF FAIL with 24 checks passing, among them frozen placement,
-  clock tree, pins and supply layers, equiv, rtl, gatesim, DRC, LVS,
-  antenna, grid, IR and hold (+0.090 ns); slack, electrical, clocks,
-  `frozen:listed`, goals and record failed (below).
-- Release 1.1 still signs off with the project's current flow files: `make
-  signoff` in run `pass10`'s clone at `2c517db` redid no stage and gave
-  SIGNOFF PASS, 30 checks, with pass10's figures (run `pass11`).
-
-What keeps the ECO open, with its cause (record `runs/17_eco1_layout.rst`):
-
-| Check | Trial `r6` | Cause |
-|---|---|---|
-| electrical | 400 pins over 0.5 ns at ss, worst 1.779 ns | the incremental global route does not see release 1.1's wires, so the new nets detour in the detailed route; nothing sizes them on the extracted route yet |
-| slack | setup -1.054 ns at the `MARGIN` gate's enable, -0.111 ns at the tie flag | the same detours |
-| clocks | 7 pins over 150 ps at tt | four new flops on one existing leaf |
-| frozen, goals | one listed name matches no change; cells added 1,871 against 1,700 | the configuration came from trial `r4`; it is now written from `r6` |
-| record | no row for `curacao_dfc-eco1` | recorded once the ECO passes |
+- Layout (run `eco1-rel`, commit `3a43ddd`): the netlist change (742 cells
+  of the change, 17 registers), placed in the filler next to its fanin with
+  no cell of release 1.1 moved or resized; 16 new scan flops spliced into
+  the chains (586/585, `make eco1-checks`); the `MARGIN` gate on the net
+  that clocks an old gate, with a `clkbuf_16` under it, and the `win_q`
+  flops on the nearest leaf; only the changed nets routed (2,284), then
+  sized in three passes on the extracted route (116 cells upsized, 77
+  repeaters), and 49 antenna diodes. The layout ECO takes about 15 minutes
+  at 8 threads, and sign-off 14.
+- The trials that led there, and what each one's misses came from, are in
+  the record: incremental routing with neighbours (trial `r6`: 400 slew
+  pins, setup -1.054 ns), held wiring (dropped), the plain route of the
+  changed nets (`s9`), the clock buffer under the gate (`s12`), and the
+  sizing passes (`s14` to `s16`).
 
 ## Release 1.1
 
