@@ -394,6 +394,16 @@ The DEF comparison (``eco1-compare``) counts 1,787 cells added with the 49
 diodes, 449 removed, none resized or moved, and 1,384 nets whose wires
 changed: 622 that the ECO gave to the router and 762 neighbours.
 
+Run ``eco1-clean`` is the same command on a fresh clone of ``3a43ddd``
+with an empty build: ``eco1-start`` built release 1.1 through the flow at
+``THREADS=8`` (its ECO stage: setup +0.145 ns at ss, as in ``pass10``), and
+the ECO then gave the same sign-off verdict, the same own checks and the
+same ``runs/signoff.csv`` rows; of sign-off's 97 figures only the RTL
+simulation's time differed (5.6 s against 6.4 s). In run ``eco1-rel``'s
+clone, ``make signoff`` on ``3a43ddd`` redid no stage and gave SIGNOFF PASS
+on ``curacao_dfc`` with 30 checks and release 1.1's figures, SIGNOFF OPEN
+with 13 on the IHP level, and ``check-own`` passed (run ``rel12-signoff``).
+
 Layout picture of run ``eco1-rel``, new cells highlighted:
 ``runs/eco1_rel.png``.
 
@@ -554,9 +564,20 @@ Not done
 --------
 
 - The worst setup path after the ECO is one of release 1.1
-  (``node_word[26]`` to a tree bank's address, +0.145 -> +0.114 ns), and
-  ``clk``'s skew grew from 0.50 to 0.68 ns; neither was traced to the net
-  or clock leaf that the ECO changed.
+  (``node_word[26]`` to ``u_tree_bank_0``'s ``addr0[2]``, +0.114 ns), and
+  release 1.1's worst is the same path at +0.145 ns (run
+  ``rel12-signoff``). On the placement estimate this path has the
+  same slack in both databases (+0.051 ns, cells and clock unchanged), and
+  one of its nets, ``net22112`` (``load_slew22121``, fanout 7), is among the
+  762 neighbours whose wires the detailed router moved. That the 31 ps come
+  from that net's new wire is likely but was not measured on the two
+  extractions.
+- ``clk``'s skew (own check) grew from 0.50 to 0.68 ns, within the 1.0 ns
+  limit. The ``MARGIN`` flops are its early end, at 3.998 ns against
+  4.178 ns for the earliest register of release 1.1: the new gate taps the
+  net that clocks the old gates, as planned, but drives its flops through
+  one ``clkbuf_16``, where the old gates drive theirs through a tree of
+  their own. Hold still passes (+0.091 ns worst, at a port).
 - The sizing stage's third pass still upsized three cells, so a fourth
   pass might change more; sign-off passes without it.
 - The repeaters of the sizing stage stand up to 50 um from their drivers

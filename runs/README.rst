@@ -318,6 +318,31 @@ not reached.
      - 0
      - 466,052 cells
      - run eco1-layout
+   * - eco1-clean
+     - 3a43ddd
+     - ``make eco1-all THREADS=8 ECO1_THREADS=8 ECO1_RECORD=1`` on a fresh
+       clone with an empty build, release 1.1's flow included: SIGNOFF PASS
+       ``curacao_dfc-eco1``, every figure equal to ``eco1-rel``'s but the
+       RTL simulation's time
+     - +0.114 (sign-off)
+     - 0 (sign-off)
+     - +0.091 (sign-off)
+     - 0
+     - 0
+     - 466,052 cells
+     - run eco1-layout
+   * - rel12-signoff
+     - 3a43ddd
+     - ``make signoff THREADS=8`` in run eco1-rel's clone, no stage redone:
+       release 1.1 still signs off (SIGNOFF PASS ``curacao_dfc``, 30 checks;
+       IHP level SIGNOFF OPEN, 13; ``check-own`` passes)
+     - +0.145 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.087
+     - 0
+     - 0
+     - 453,026 cells
+     - run eco1-layout
 
 Run ``function`` is sign-off's own check of the RTL at ``95c3495``
 (``signoff run signoff/curacao_dfc.toml --only lock,design,bench,mutants,coverage``):

@@ -143,10 +143,12 @@ Open:
 - The `scan_in` wires got longer with the new chain order (longest 1,208 um,
   under the slew limit); chains that start and end at the south edge would
   shorten both ends.
-- The ECO of release 1.2 costs 31 ps of setup on a path of release 1.1
-  (`node_word[26]` to a tree bank's address, +0.145 -> +0.114 ns), and
-  `clk`'s skew grows from 0.50 to 0.68 ns (limit 1.0 ns) with the new clock
-  buffer; neither was traced to its net.
+- The ECO of release 1.2 costs 31 ps of worst setup on release 1.1's own
+  worst path (`node_word[26]` to a tree bank's address, +0.145 -> +0.114
+  ns), which crosses one neighbour net that the router moved; and `clk`'s skew grows
+  from 0.50 to 0.68 ns (limit 1.0 ns), since the `MARGIN` flops hang 180 ps
+  earlier than any old register, behind one clock buffer under their gate
+  (record `runs/17_eco1_layout.rst`, Not done).
 - The IHP level has no floorplan, supply nets or routing, so its layout and
   timing checks stay on `tool:` rows with the lines that sign-off printed;
   the stand-ins are `make sta-ihp` and `make early`. Its hold at the fast
@@ -164,7 +166,15 @@ a clone of `3a43ddd` (function, IHP reference, netlist change, layout ECO,
 GDS, comparison, picture, own checks and sign-off). Its start, release 1.1's
 final database, was built in the same clone from a clean checkout of
 `a356eb6`, whose flow files are those of release 1.1 (run `rel11-build`), so
-no stage of the flow was redone. `record` is not applicable because the run
+no stage of the flow was redone. Run `eco1-clean`, the same command on a
+fresh clone of `3a43ddd` with an empty build, built release 1.1 from its
+sources and then the ECO, and ended in the same verdict with every figure
+equal but the RTL simulation's time. In run `eco1-rel`'s clone, `make
+signoff` on `3a43ddd` redid no stage and gave SIGNOFF PASS on `curacao_dfc`
+with 30 checks and release 1.1's figures (setup +0.145 ns, hold +0.087 ns),
+SIGNOFF OPEN with 13 checks on the IHP level, and `check-own` passed (run
+`rel12-signoff`): release 1.1 still builds and signs off from the release
+commit. `record` is not applicable because the run
 wrote sign-off's figures: its 16 `curacao_dfc-eco1` rows are now in
 `runs/signoff.csv`. The record is `runs/17_eco1_layout.rst`, and the picture
 with the ECO's cells marked is `runs/eco1_rel.png`.
@@ -293,7 +303,9 @@ script and `signoff run --early` on both levels, and ends with a line
 then takes one minute instead of ten. On a clean clone of commit `0c2bf07`
 (release 1.1) with `THREADS=4` and an empty `HOME`, on a machine that was
 also running sign-off, `.ci/run` passed 6 of 6 steps in 13 minutes 29
-seconds.
+seconds. On a clean clone of `15255ed` (release 1.2 with its release note),
+at the default 8 threads and with an empty `HOME`, beside two sign-off runs,
+it passed 6 of 6 in 6 minutes 19 seconds.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis,
 floorplan, power grid, placement with scan, clock trees, global and detailed
