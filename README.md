@@ -196,7 +196,7 @@ outline, met5, via4, listed), and the goals equal the figures of trial `s16`.
 | Power at the workload | 133.93 mW | 134.04 mW |
 | Static IR drop | 0.24% | 0.24% |
 | Cell area | 453,026 um2 | 466,052 um2 |
-| Wire length | 2,899,330 um | 3,044,617 um |
+| Wire length | 2,899,333 um | 3,044,617 um |
 | Descriptor-to-result latency | 94 cycles | 95 cycles |
 
 The rows still pending are release 1.1's, unchanged: the IHP level's
