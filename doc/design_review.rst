@@ -143,10 +143,10 @@ software can reach but ordinary operation does not.
        any error.
      - High
      - ``rst_n`` is synchronized into ``clk`` for assertion as well as
-       release. A flop first deselects every bank, and the internal core
-       reset asserts one cycle later, so everything the reset clears changes
-       only after a ``clk`` edge (Curacao-DFC specification, Clocks, resets
-       and modes).
+       release. A flop first deselects every bank and holds it deselected
+       until the release, and the internal core reset asserts one cycle
+       later, so everything the reset clears changes only after a ``clk``
+       edge (Curacao-DFC specification, Clocks, resets and modes).
      - ``test=handshake``: ``rst_n`` falls at eight phases of the ``clk``
        cycle and at eight cycle offsets during a write of that word, and the
        whole tree image is read back. Every run also checks that the core

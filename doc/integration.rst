@@ -322,8 +322,10 @@ reset takes effect at once and is released two ``ring_clk`` cycles after
 ``ring_rst_n`` rises. The core reset is synchronized at both edges, so
 ``clk`` must run for it to act. Counting the first ``clk`` edge that samples
 ``rst_n`` low as edge 1, the banks are deselected at edge 3 and the core
-reset asserts at edge 4. It is released at the third edge, counting the first
-edge that samples ``rst_n`` high as the first. With ``test_mode`` high both synchronizers are bypassed.
+reset asserts at edge 4. Both are released together at the third edge,
+counting the first edge that samples ``rst_n`` high as the first, or at edge
+5 after a pulse sampled low at a single edge. With ``test_mode`` high both
+synchronizers are bypassed.
 
 .. list-table::
    :header-rows: 1

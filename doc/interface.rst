@@ -246,7 +246,11 @@ block took the packet.
        not idle
    * - ``0x02``
      - core reset: the core was in reset at the header, or entered reset
-       during the access. A write was made at most once, exactly as sent
+       during the access. A write was made at most once, exactly as sent.
+       The ring side sees the release three ``clk`` cycles late and through
+       its two-flop synchronizer, so a header up to four ``ring_clk`` cycles
+       after the release may still be answered ``0x02`` at the rated clocks,
+       with nothing done
    * - ``0x03``
      - bad access: an unmapped address, a write to a read-only register, or
        an operation code other than read or write
@@ -255,7 +259,8 @@ block took the packet.
        exactly as sent
    * - ``0x05``
      - busy: an earlier access of this block had not finished its handshake
-       (after a ring reset, or after a late answer); nothing was done
+       (after a ring reset, after a late answer, or after a run of 4 to 19
+       bytes that passed its request byte); nothing was done
 
 A run of any length other than 20 is not a packet. Each block forwards it
 unchanged apart from the bytes named below, so the host sees its packet come
@@ -284,9 +289,12 @@ The next complete packet is decoded normally by every block.
 
 The target of a read replaces bytes 15 to 18 with zeros when the status is
 not ``0x00``. A write or an unknown operation leaves them unchanged. A bad
-access is reported as ``0x03`` even while the lock would refuse it. Where
-several codes apply, the first of ``0x03``, ``0x05``, ``0x02``, the core's
-own answer and ``0x04`` is given.
+access is reported as ``0x03`` even while the lock would refuse it. The ring
+side decodes only the operation code, and the core decodes the address. Where
+several codes apply, the first of ``0x03`` for an unknown operation,
+``0x05``, ``0x02``, the core's own answer (``0x00``, ``0x01``, or ``0x03`` for
+an unmapped address or a write to a read-only register) and ``0x04`` is
+given.
 
 Timing of an access
 ~~~~~~~~~~~~~~~~~~~
@@ -300,6 +308,12 @@ within the 12 that the packet allows. A read's data and status are placed in
 bytes 15 to 19 of the same packet. The target finishes the handshake (request
 low, then acknowledge low) before the next packet's request, so packets may
 follow one another with the single idle cycle between them.
+
+``clk`` may stop, or run far slower than rated, while ``ring_clk`` runs. An
+access that the core has not answered by byte 15 is then answered ``0x04``,
+and later accesses of the block are answered ``0x05`` until ``clk`` runs
+again and the handshake ends. A late write is made once, as sent, and the
+block then serves packets normally.
 
 Registers
 ---------
@@ -325,9 +339,10 @@ image window.
      - ``STATUS``
      - RO
      - no
-     - ``[0]`` idle, ``[1]`` queue empty, ``[2]`` queue full, ``[3]``
-       current frame start seen, ``[4]`` previous frame start seen, ``[5]``
-       result buffer not empty
+     - ``[0]`` idle, ``[1]`` queue empty (a descriptor taken at the last
+       edge counts as an entry), ``[2]`` queue full, ``[3]`` current frame
+       start seen, ``[4]`` previous frame start seen, ``[5]`` result buffer
+       not empty
    * - ``0x0002``
      - ``THRESHOLD``
      - RW
@@ -408,12 +423,12 @@ Resets
    * - Reset
      - Effect
    * - core (``rst_n``)
-     - Clears the queue, line count, frame starts, fetch, feature units,
-       vector buffers, engine, result buffer, counters and registers, so the
-       block comes up disabled with every configuration register at zero. The
-       line buffer and tree bank contents are kept. While it lasts,
-       ``pix_ready``, ``desc_ready`` and ``res_valid`` are low, and ring
-       accesses are answered with status ``0x02``.
+     - Clears the queue, line count, beat count, frame starts, fetch,
+       feature units, vector buffers, engine, result buffer, counters and
+       registers, so the block comes up disabled with every configuration
+       register at zero. The line buffer and tree bank contents are kept.
+       While it lasts, ``pix_ready``, ``desc_ready`` and ``res_valid`` are
+       low, and ring accesses are answered with status ``0x02``.
    * - ring (``ring_rst_n``)
      - Clears the byte pipeline, the packet framing and any request in
        flight, and drives ``ring_out_valid`` low. The core keeps running. A
@@ -433,13 +448,15 @@ reset asserts. ``pix_ready``, ``desc_ready`` and ``res_valid`` fall with it
 and stay low until the release, so the last transfer on each stream can take
 place at edge 4. What such a transfer carried into the block is cleared with
 the rest of the core. A pulse of ``rst_n`` sampled low at a single edge gives
-the whole sequence. The reset is released at the third rising edge of
-``clk``, counting the first edge at which ``rst_n`` is sampled high as the
-first, and in the cycle after that edge ``pix_ready`` and ``desc_ready`` may
-be high and a transfer is taken normally. When ``rst_n`` changes inside the
-synchronizer's setup and hold window, each of these edges may come one cycle
-later. With ``test_mode`` high neither synchronizer acts, and each reset port
-drives its domain directly.
+the whole sequence. The stop and the reset are released together at the
+third rising edge of ``clk``, counting the first edge at which ``rst_n`` is
+sampled high as the first, or at edge 5 after a pulse sampled low at a single
+edge, so no bank is selected while the reset is asserted. ``pix_ready`` and
+``desc_ready`` rise at the edge after the release, so the first beat and
+descriptor are taken at the second edge after it. When ``rst_n`` changes
+inside the synchronizer's setup and hold window, each of these edges may come
+one cycle later. With ``test_mode`` high neither synchronizer acts, and each
+reset port drives its domain directly.
 
 After a core reset the block has seen no frame start, so descriptors are
 dropped as unresolved until the first ``pix_sof`` beat. A descriptor of a

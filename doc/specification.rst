@@ -239,7 +239,9 @@ that resolves to age 32, a first beat of line ``T + 32`` transferred at edge
 ``E`` or ``E+1`` overwrites the top line and the blob is dropped. A first beat
 transferred later finds the fetch started at edge ``E+2`` and is written
 behind the fetch's reads of that slot, which lie in the first row of slices.
-The writer hold below keeps later line starts from overtaking the reads.
+The writer hold below keeps later line starts from overtaking the reads. An
+entry that a beat at edge ``B`` brings to age 16 is selected in the cycle
+after ``B``, so its fetch starts at edge ``B + 1`` at the earliest.
 
 Writer hold
 ~~~~~~~~~~~
@@ -259,6 +261,9 @@ first beat at edge ``S`` or ``S + 1`` is taken:
 - A beat that begins line ``T + 33`` (after a one-beat line ``T + 32`` taken
   at ``S``) stays in the writer's input register, and ``pix_ready`` is low
   until the fetch has issued its reads. Only then is the beat written.
+
+After a hold the next beat is taken at edge ``S + 33`` at 8 PPC and
+``S + 17`` at 16 PPC, whether or not a beat waits in the input register.
 
 A ``pix_sof`` beat that closes a partial line begins a line that the hold may
 cover at any edge of the fetch, because ``pix_ready`` cannot know in advance
@@ -579,6 +584,14 @@ blob ``n``'s 48 engine cycles. The pixel writer runs at one beat per cycle
 alongside, without contention, because the writer and the fetch use
 different ports of each bank.
 
+The rate holds when descriptors arrive with their patches complete or nearly
+so. An entry waits in the queue until its age reaches 16, so at full line
+rate (128 cycles a line) an entry that arrives at age ``A`` stays
+``128 (16 - A)`` cycles at least, and 16 entries at one blob per 48 cycles
+allow 768 cycles each. The rate therefore needs an average age on arrival
+of 10 lines or more. Younger descriptors are held back by ``desc_ready`` low,
+and none is lost.
+
 Latency is counted from the cycle in which a descriptor is transferred to the
 first cycle of ``res_valid`` for its result, with the patch complete, the
 queue empty, the engine idle, ``res_ready`` high and the block enabled.
@@ -664,11 +677,14 @@ against the macro inputs. Taking the first rising edge of ``clk`` at which
      - stop and core reset released together
 
 A low pulse seen at a single edge gives the whole sequence, because a
-deselect is never left without the reset that follows it. The stop is then
-released at edge 4 and the core reset at edge 5, so the core is in reset for
-one cycle. The core-reset status seen by the ring side rises with the
-internal reset. With ``test_mode`` high both synchronizers are bypassed, and
-``rst_n`` deselects the banks and resets the core directly, which scan needs.
+deselect is never left without the reset that follows it. The stop is held
+while the core reset is asserted, so every bank stays deselected from edge 3
+to the release and no bank samples an input that the clear is still moving.
+After a pulse seen at a single edge the stop and the core reset are released
+together at edge 5, so the core is in reset for one cycle. The core-reset
+status seen by the ring side rises with the internal reset. With
+``test_mode`` high both synchronizers are bypassed, and ``rst_n`` deselects
+the banks and resets the core directly, which scan needs.
 
 Clock gates from ``dfc_clock_gate`` serve register groups with one enable:
 the queue entries, the vector's front buffer, the result buffer entries and the

@@ -36,11 +36,18 @@ A few checks hold in every run:
   from the ``rst_n`` value that it samples at each rising ``clk`` edge. Up to
   and including edge 4 the ports work normally, and what was offered as
   ``rst_n`` fell must be taken by then. From edge 4 to the release they must
-  show ``pix_ready``, ``desc_ready`` and ``res_valid`` low. Ready may rise in
-  the cycle after the release, and from the cycle after that the usual ready
-  rules apply again. Because a change of ``rst_n`` just before an edge may be
-  taken one edge late, the sequence is followed a second time with such a
-  change delayed, and the ports are judged only where both agree.
+  show ``pix_ready``, ``desc_ready`` and ``res_valid`` low. Ready rises at
+  the edge after the release, so the first beat and descriptor are taken at
+  the second edge after it, and from the cycle after that edge the usual
+  ready rules apply again. Because a change of ``rst_n`` just before an edge
+  may be taken one edge late, the sequence is followed a second time with
+  such a change delayed, and the ports are judged only where both agree.
+- An assertion in the core reset synchronizer checks between ``clk`` edges
+  that the bank stop is active whenever the internal core reset is. The
+  pulse of ``rst_n`` seen at a single edge in the ``core_reset`` run hits it.
+  It was seen to fail there on a synchronizer whose stop flop follows the
+  second stage alone, which releases the stop at edge 4 and the reset at
+  edge 5.
 - The ring monitor checks that each byte leaves one ``ring_clk`` cycle after
   it arrives, with the header's hop count decremented, that only the target
   changes bytes 15 to 19, and that no byte after the 20th of a run is
