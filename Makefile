@@ -313,11 +313,15 @@ ci:
 # any of them failed.
 include flow/checks/checks.mk
 
+# SIGNOFF_RECORD=1 records both levels' figures in runs/signoff.csv, to be committed after a
+# change that moves them.
+SIGNOFF_RECORD ?=
+
 signoff: $(OUT)/6_final.gds $(IHP_OUT)/1_synth.v $(IHP_OUT)/1_synth.odb
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	for level in $(TOP) $(TOP)_ihp; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) --out $(BUILD)/signoff/$$level \
 	    | tee $(BUILD)/signoff/$$level.log || status=1; \
 	done; \
 	$(MAKE) check-own || status=1; \
