@@ -354,7 +354,7 @@ ring-chain: $(RING_CHAIN)/obj/ring_chain_tb
 
 # Engineering change 1 (MARGIN and the near-tie flag), function
 # The change is a patch in eco/ on a copy of the sources, so that the targets above still
-# build release 1.1 from the files they name. The copy is made afresh on every run, and the
+# build the base block from the files they name. The copy is made afresh on every run, and the
 # patch must apply with no fuzz.
 ECO1 := $(BUILD)/eco1
 ECO1_SRC := $(ECO1)/src
@@ -399,7 +399,7 @@ eco1-ihp: eco1-src
 eco1: eco1-function eco1-ihp
 
 # Engineering change 1, layout
-# The ECO starts from release 1.1's final database, netlist and DEF, which the targets above
+# The ECO starts from the base block's final database, netlist and DEF, which the targets above
 # build. ECO1_START may name a folder with a copy of them instead.
 ECO1_START ?= $(OUT)
 ECO1_LAYOUT := $(ECO1)/layout
@@ -508,7 +508,7 @@ eco1-gds:
 	    2>&1 | tee $(ECO1_LAYOUT)/6_eco1_stream.log
 	grep -q '^stream: .* written' $(ECO1_LAYOUT)/6_eco1_stream.log
 
-# Cells and wires against release 1.1
+# Cells and wires against the base block
 ECO1_DB ?= $(ECO1_LAYOUT)/6_eco1.odb
 eco1-compare:
 	ECO1_DB=$(ECO1_DB) ECO1_DEF=$(ECO1_LAYOUT)/eco1.def $(OPENROAD) eco/eco1_def.tcl > $(ECO1_LAYOUT)/eco1_def.log 2>&1
@@ -550,5 +550,5 @@ eco1-signoff: eco1-src
 	  $(if $(ECO1_RECORD),--record) -j 4 \
 	  --out $(ECO1_SIGNOFF)/layout > $(ECO1_SIGNOFF)/layout.log 2>&1; status=$$?; cat $(ECO1_SIGNOFF)/layout.log; exit $$status
 
-# The whole change on release 1.1: function, IHP reference, layout, comparison, sign-off
+# The whole change on the base block: function, IHP reference, layout, comparison, sign-off
 eco1-all: eco1 eco1-layout eco1-gds eco1-compare eco1-picture eco1-checks eco1-signoff

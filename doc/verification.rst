@@ -300,6 +300,12 @@ defines:
   and the captured words travel down the read path with ``slice_valid`` low,
   so no feature unit takes them. The extra reads show only at the banks'
   read pins.
+- The shape unit's row 1 taken as hit in the search for a slice's first row
+  (sky130 level). At 8 PPC a slice has two rows, and its rows enter the
+  bounds only when one of its pixels is above the threshold. Row 0 then wins
+  the search whenever it has a hit, and otherwise row 1 is the first row
+  anyway, so the mutant is equivalent at 8 PPC. With four rows at 16 PPC it
+  would move the top bound of a patch.
 - The moments unit's result register loaded on every cycle (control logic,
   both levels). It holds the same value until the next patch's first slice,
   and by the rule for ``patch_ready`` the feature vector has loaded its front

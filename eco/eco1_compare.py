@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cells and wires of the ECO's database against release 1.1's, from the two DEFs."""
+"""Cells and wires of the ECO's database against the base block's, from the two DEFs."""
 
 import argparse
 import re

@@ -1,3 +1,3 @@
-# DEF of the ECO's database, for the comparison with release 1.1's
+# DEF of the ECO's database, for the comparison with the base block's
 read_db $::env(ECO1_DB)
 write_def $::env(ECO1_DEF)

@@ -1,4 +1,4 @@
-# Engineering change 1 on release 1.1's routed and filled database
+# Engineering change 1 on the base block's routed and filled database
 
 set stage_db $::env(ECO1_START_DB)
 source $::env(FLOW_SCRIPTS)/common.tcl
@@ -71,7 +71,7 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Cells as in release 1.1
+# Cells as in the base block
 set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -148,7 +148,7 @@ proc input_location {ref} {
   return ""
 }
 
-# A signal that release 1.1 carries on many buffered copies, such as the scan enable or a
+# A signal that the base block carries on many buffered copies, such as the scan enable or a
 # reset, is at hand everywhere, so it does not pull a new cell towards any one copy. In
 # trial r6 the MARGIN clock gate followed the scan enable port and stood 1.5 mm from its
 # enable's logic.
@@ -156,7 +156,7 @@ proc distributed {ref} {
   return [expr {[lindex $ref 0] eq "old" && [llength [lindex $ref 1]] > 4}]
 }
 
-# Clock leaves of release 1.1
+# Clock leaves of the base block
 # A leaf is ungated when its driver reaches the clock port through clock buffers and
 # inverters alone. Each ungated leaf is kept with the registers that it clocks.
 set leaf_root {}
@@ -296,7 +296,7 @@ while {[llength $pending]} {
 }
 
 # Each target then moves to the mean of every cell it connects to, its loads included,
-# with the cells of release 1.1 held where they are, so that a chain of new logic lies
+# with the cells of the base block held where they are, so that a chain of new logic lies
 # along its path and not bunched at its inputs. Registers behind a new clock gate stay
 # with their gate, which keeps the gated clock net short.
 set fanout {}
@@ -425,7 +425,7 @@ set first_row_y [lindex $free_rows 0]
 # cell abuts only filler and no implant pair can form across it
 # New cells keep two filler sites on either side, and a place where many new cells already
 # stand costs more, so that the ECO's pins and wires do not crowd the few free tracks that
-# release 1.1's routing leaves there.
+# the base block's routing leaves there.
 set spare [expr {2 * $site_width}]
 set crowd_bin [expr {25 * $dbu}]
 set crowd_cost [expr {3 * $dbu}]
@@ -557,7 +557,7 @@ dict for {name entry} $new_cells {
       }
       clock {
         # A new clock pin joins the leaf of the nearest register (or gate, for a gate) of
-        # release 1.1 that the port's tree reaches through buffers alone
+        # the base block that the port's tree reaches through buffers alone
         set net [nearest_leaf $value [sink_kind $inst] [centre_of $inst]]
         puts "eco1: $name/$pin joins clock leaf [$net getName]"
       }
@@ -748,7 +748,7 @@ proc trace_chain {chain} {
   return $flops
 }
 
-# A new flop takes the scan enable of the nearest scan flop of release 1.1
+# A new flop takes the scan enable of the nearest scan flop of the base block
 set enables {}
 foreach flop [$block getInsts] {
   if {![dict exists $new_cells [$flop getName]] && [$flop findITerm SCE] ne "NULL"
@@ -819,7 +819,7 @@ puts "eco1: $spliced scan flops spliced, flops per chain after [dict values $len
 progress "scan flops spliced"
 
 # Gated clocks
-# Under every clock gate of release 1.1 the tree builder put a clkbuf_16 that drives the
+# Under every clock gate of the base block the tree builder put a clkbuf_16 that drives the
 # gate's registers. A new gate's net gets one too, next to the gate: in trial s9 the MARGIN
 # gate drove its 12 flops itself, and their clock pins came to 191 ps of slew at tt.
 set gate_buffers 0
@@ -849,8 +849,8 @@ foreach inst [$block getInsts] {
   puts "eco1: [$buffer getName] drives the [llength $sinks] sinks of [$inst getName]"
 }
 
-# Isolation of release 1.1's nets
-# A net of release 1.1 that now also feeds new cells, or registers whose inputs changed,
+# Isolation of the base block's nets
+# A net of the base block that now also feeds new cells, or registers whose inputs changed,
 # hands them over to a new buffer next to its driver, so that the old net gains one short
 # load and the new part can be repaired. Clock nets keep their new sinks.
 set isolated 0
@@ -890,10 +890,10 @@ foreach net [$block getNets] {
   touch $output
   incr isolated
 }
-puts "eco1: $isolated nets of release 1.1 isolated from their new loads"
+puts "eco1: $isolated nets of the base block isolated from their new loads"
 
-# Buffers in front of release 1.1's loads
-# A new net that reaches cells of release 1.1 drives them through a buffer placed among
+# Buffers in front of the base block's loads
+# A new net that reaches cells of the base block drives them through a buffer placed among
 # them, so that every net that the repair may change has new cells alone.
 set buffered 0
 set load_master [$db findMaster sky130_fd_sc_hd__buf_4]
@@ -935,12 +935,12 @@ foreach net [$block getNets] {
   touch $output
   incr buffered
 }
-puts "eco1: $buffered new nets reach cells of release 1.1 through a buffer"
+puts "eco1: $buffered new nets reach cells of the base block through a buffer"
 
 progress "old nets isolated"
 
 # Sizing of the new logic
-# Cells and nets of release 1.1 are dont_touch, and so is every net with a pin on them,
+# Cells and nets of the base block are dont_touch, and so is every net with a pin on them,
 # so the repair sizes and buffers the new logic alone. The margins leave room for the
 # legalization, which moves each new cell to free space.
 proc freeze_start {state} {

@@ -4,7 +4,7 @@
 # its slew target or capacitance limit, or that lies on a path short of setup, takes the
 # next size of its family. It grows into the filler beside it, which every new cell has,
 # keeping one filler site on that side; a cell with no room keeps its size. Cells of
-# release 1.1 are never touched. The nets of every resized cell are then routed again, as
+# the base block are never touched. The nets of every resized cell are then routed again, as
 # the route stage routes the changed nets.
 #
 # The stage runs in passes (ECO1_SIZE_PASS of ECO1_SIZE_PASSES): each later pass reads the
@@ -32,8 +32,8 @@ foreach corner {ss_100C_1v60 ff_n40C_1v95} {
 # A net that a new cell drives is sized to 0.45 ns, 50 ps inside the constraints' 0.5 ns:
 # in trial s14 the nets that the repeaters' route and the antenna diodes changed after
 # this stage ended up to 34 ps over the limit (28 pins), and one weak driver whose
-# repeater stood 25 um away at 0.602 ns. A net that a cell of release 1.1 drives is taken
-# only over 0.49 ns, which leaves the nets that release 1.1 closed as they are.
+# repeater stood 25 um away at 0.602 ns. A net that a cell of the base block drives is taken
+# only over 0.49 ns, which leaves the nets that the base block closed as they are.
 set new_target 0.45
 set old_target 0.49
 set_max_transition $new_target [current_design]
