@@ -189,8 +189,11 @@ proc next_size {master} {
   return ${family}_[lindex [lsort -integer -unique $sizes] 0]
 }
 
+# A larger cell loads its own driver more, so a violation can move one stage upstream with
+# each round. In run pass11 three rounds ended with o22ai_1 _43901_ at 0.501 ns, after the
+# last round had upsized the o21ai that it drives. Rounds go on until nothing changes.
 set resized 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
   set changed 0
   dict for {net cell} [slew_violations] {
     set stronger [next_size [get_property [get_cells $cell] ref_name]]
@@ -199,6 +202,7 @@ for {set round 0} {$round < 3} {incr round} {
       incr changed
     }
   }
+  puts "eco: sizing round $round upsized $changed drivers"
   incr resized $changed
   if {!$changed} {
     break
