@@ -189,9 +189,13 @@ proc next_size {master} {
   return ${family}_[lindex [lsort -integer -unique $sizes] 0]
 }
 
-# A larger cell loads its own driver more, so a violation can move one stage upstream with
-# each round. In run pass11 three rounds ended with o22ai_1 _43901_ at 0.501 ns, after the
-# last round had upsized the o21ai that it drives. Rounds go on until nothing changes.
+# Sizing and repeaters judge slew on the extraction of the route, but the cells that they
+# change are legalised and their nets routed again afterwards, which moves the slews of
+# the drivers in front of them. In run pass11 o21ai_2 _43903_ became o21ai_4 and moved
+# 5.4 um, and the o22ai_1 that drives it ended at 0.501 ns on the new extraction. So
+# both work to 10 ps under the SDC's limit of 0.5 ns, which is set back before the timing
+# repair and the ECO's check.
+set_max_transition 0.49 [current_design]
 set resized 0
 for {set round 0} {$round < 10} {incr round} {
   set changed 0
@@ -260,6 +264,7 @@ dict for {name cell} [slew_violations] {
   incr repeated
 }
 puts "eco: $repeated repeaters on routed paths"
+set_max_transition 0.5 [current_design]
 
 # Timing repair
 # Sizing alone, for the same reason.
