@@ -466,10 +466,28 @@ for pass in $$(seq $(ECO1_SIZE_PASSES)); do \
 done
 endef
 
+# Antenna diodes (6_eco1_finished.odb), then a mending pass of the sizing stage on that
+# database extracted again (6_eco1_mended.odb), and the antenna stage once more on its
+# result (6_eco1.odb). The diodes' nets are routed again in full, which can lengthen them:
+# in trial eco1-t13 a net at 0.443 ns after the last sizing pass ended at 0.555 ns, and
+# the last pass's own repeater left its net at 0.587 ns, both unchecked.
 define eco1_finish
-$(ECO1_ENV) $(TIME) $(OPENROAD) eco/eco1_finish.tcl > $(ECO1_LAYOUT)/6_eco1_finish.log 2>&1 \
+$(ECO1_ENV) ECO1_FINISH_OUT=_finished $(TIME) $(OPENROAD) eco/eco1_finish.tcl > $(ECO1_LAYOUT)/6_eco1_finish.log 2>&1 \
   || { tail -n 20 $(ECO1_LAYOUT)/6_eco1_finish.log; exit 1; }
 grep '^eco1' $(ECO1_LAYOUT)/6_eco1_finish.log
+for corner in $(CORNERS); do \
+  EXTRACT_CORNER=$$corner EXTRACT_DB=$(ECO1_LAYOUT)/6_eco1_finished.odb \
+    EXTRACT_SPEF=$(ECO1_LAYOUT)/6_eco1_finished_$$corner.spef \
+    $(OPENROAD) $(SCRIPTS)/extract.tcl > $(ECO1_LAYOUT)/6_eco1_finished_$$corner.spef.log 2>&1 \
+    || { tail -n 5 $(ECO1_LAYOUT)/6_eco1_finished_$$corner.spef.log; exit 1; }; \
+done
+$(ECO1_ENV) ECO1_SIZE_PASS=$$(($(ECO1_SIZE_PASSES) + 1)) ECO1_SIZE_PASSES=$(ECO1_SIZE_PASSES) ECO1_SIZE_IN=finished \
+  ECO1_SIZE_OUT=mended $(TIME) $(OPENROAD) eco/eco1_size.tcl > $(ECO1_LAYOUT)/6_eco1_mend.log 2>&1 \
+  || { tail -n 20 $(ECO1_LAYOUT)/6_eco1_mend.log; exit 1; }
+grep '^eco1' $(ECO1_LAYOUT)/6_eco1_mend.log | grep -v 'no room\|largest size'
+$(ECO1_ENV) ECO1_FINISH_IN=mended ECO1_FINISH_TAG=M $(TIME) $(OPENROAD) eco/eco1_finish.tcl > $(ECO1_LAYOUT)/6_eco1_finish_mended.log 2>&1 \
+  || { tail -n 20 $(ECO1_LAYOUT)/6_eco1_finish_mended.log; exit 1; }
+grep '^eco1' $(ECO1_LAYOUT)/6_eco1_finish_mended.log
 endef
 
 .PHONY: eco1-route eco1-size eco1-finish

@@ -1,6 +1,12 @@
 # Engineering change 1: antenna diodes on the routed ECO, then the final database
+# The stage runs twice: on the last sizing pass's database (6_eco1_sized.odb, written as
+# 6_eco1_finished.odb), and on the mending pass's (ECO1_FINISH_IN, written as 6_eco1.odb).
+# ECO1_FINISH_TAG keeps the second run's cell names apart from the first's.
 
-set stage_db $::env(OUT_DIR)/6_eco1_sized.odb
+set finish_in [expr {[info exists ::env(ECO1_FINISH_IN)] ? $::env(ECO1_FINISH_IN) : "sized"}]
+set finish_out [expr {[info exists ::env(ECO1_FINISH_OUT)] ? $::env(ECO1_FINISH_OUT) : ""}]
+set tag [expr {[info exists ::env(ECO1_FINISH_TAG)] ? $::env(ECO1_FINISH_TAG) : ""}]
+set stage_db $::env(OUT_DIR)/6_eco1_$finish_in.odb
 source $::env(FLOW_SCRIPTS)/common.tcl
 set_routing_layers -signal met1-met4 -clock met1-met4
 
@@ -15,7 +21,7 @@ proc centre_of {inst} {
 
 # Pins over an antenna ratio, from the checker's own report
 proc antenna_pins {round} {
-  set report $::out_dir/6_eco1_antenna_$round.rpt
+  set report $::out_dir/6_eco1_antenna_$::tag$round.rpt
   check_antennas -verbose -report_file $report
   set pins {}
   set net ""
@@ -105,7 +111,7 @@ proc place_diode {diode point runs_name} {
             break
           }
         }
-        set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ECO1_FILLER_D$::refilled]
+        set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ECO1_FILLER_D$::tag$::refilled]
         $inst setOrient $orient
         $inst setLocation $p0 $y
         $inst setPlacementStatus PLACED
@@ -162,8 +168,8 @@ for {set round 1} {$round <= 4} {incr round} {
       # A pin still over its ratio after a diode takes a buffer beside it instead, which
       # leaves it only a short wire: in trial s13 the scan input of
       # u_tree_engine.node_word[40] stayed at a met2 side ratio of 504 with three diodes
-      set buffer [odb::dbInst_create $block $buffer_master ECO1_ANTENNA_BUF_$buffers]
-      set short [odb::dbNet_create $block ECO1_ANTENNA_NET_$buffers]
+      set buffer [odb::dbInst_create $block $buffer_master ECO1_ANTENNA_BUF_$tag$buffers]
+      set short [odb::dbNet_create $block ECO1_ANTENNA_NET_$tag$buffers]
       place_diode $buffer [centre_of [$iterm getInst]] runs
       $iterm disconnect
       $iterm connect $short
@@ -173,7 +179,7 @@ for {set round 1} {$round <= 4} {incr round} {
       puts "eco1: [$buffer getName] in front of $pin_name"
       incr buffers
     } else {
-      set diode [odb::dbInst_create $block $diode_master ECO1_DIODE_$diodes]
+      set diode [odb::dbInst_create $block $diode_master ECO1_DIODE_$tag$diodes]
       place_diode $diode [centre_of [$iterm getInst]] runs
       [$diode findITerm DIODE] connect $net
       dict set diode_pins $pin_name 1
@@ -183,7 +189,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   global_connect
   # A net that takes a diode or a buffer is routed again in full
-  eco1_route [dict values $diode_nets] antenna_$round
+  eco1_route [dict values $diode_nets] antenna_$tag$round
 }
 puts "eco1: $diodes diodes and $buffers buffers placed, $refilled fillers put back around them"
 
@@ -194,8 +200,8 @@ if {[llength $npc]} {
 }
 global_connect
 check_supply_pins
-write_db $out_dir/6_eco1.odb
-write_verilog $out_dir/6_eco1.v
+write_db $out_dir/6_eco1$finish_out.odb
+write_verilog $out_dir/6_eco1$finish_out.v
 
 set violations [llength [regexp -all -inline -line {^\s*violation type:} [read [open $out_dir/6_eco1_drc.rpt]]]]
 if {$violations > 0} {

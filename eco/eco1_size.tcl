@@ -15,6 +15,11 @@
 set pass $::env(ECO1_SIZE_PASS)
 set stage_in [expr {$pass == 1 ? "routed" : "sized_[expr {$pass - 1}]"}]
 set stage_out [expr {$pass == $::env(ECO1_SIZE_PASSES) ? "sized" : "sized_$pass"}]
+# The mending pass after the antenna stage names its own database (ECO1_SIZE_IN, _OUT)
+if {[info exists ::env(ECO1_SIZE_IN)]} {
+  set stage_in $::env(ECO1_SIZE_IN)
+  set stage_out $::env(ECO1_SIZE_OUT)
+}
 set stage_db $::env(OUT_DIR)/6_eco1_$stage_in.odb
 source $::env(FLOW_SCRIPTS)/common.tcl
 set_routing_layers -signal met1-met4 -clock met1-met4
