@@ -191,3 +191,97 @@ What failed or went unchecked
   timed, since OpenSTA leaves the clear arcs out by default. The banks are
   now deselected while it settles, for every length of the pulse, and no
   check bounds that path otherwise.
+* Trial ``eco1-m13``'s mending steps were run by hand with the Makefile's
+  commands, on trial ``eco1-t13``'s database; the whole chain in one
+  ``make eco1-all`` is run ``eco1-clean13`` below.
+* The 16 PPC configuration was not built or run in these runs.
+
+Engineering change 1 on the new block
+-------------------------------------
+
+Trial ``eco1-t11`` is ``make eco1-all THREADS=8 ECO1_THREADS=8`` at
+``bed724a`` with run ``pass11``'s final database as the start. Its function
+and IHP checks passed, and its layout sign-off failed only ``frozen``, whose
+``except`` list still named release 1.1's removed gates (433 names that match
+no change); electrical and slack passed.
+
+Trial ``eco1-t13`` is the same command at ``8eb4ef7`` on run ``pass12``'s
+final database. Function (bench 16 of 16, coverage, mutants, the change's
+three faults) and the IHP reference (bench, coverage, gatesim, mutants)
+passed. The layout sign-off failed ``frozen`` for the same reason and
+``electrical`` with 10 pins on two nets::
+
+   fail slew/func/ss_100C_1v60: 10 pins over; worst eco1_load_128/A 0.5909 ns (at most 0.5), ECO1_DIODE_29/DIODE 0.5909 ns (at most 0.5)
+
+Both nets run about 180 um from the new logic to the ECO's buffers among the
+base block's loads. On the last sizing pass's database, extracted again
+(``6_eco1_sized.odb``), the first read 0.587 ns behind a ``buf_4`` repeater
+that pass 3 had placed, which no later pass judged; the second read
+0.443 ns, and after its antenna diode and the full reroute that the diode
+takes its wire capacitance rose from 79.4 fF to 104.7 fF and its slew to
+0.555 ns. Neither driver had filler beside it to grow into.
+
+From ``c2691de`` on, ``make eco1-layout`` runs a mending pass of the sizing
+stage on the antenna stage's result, extracted again, and then the antenna
+stage once more. Trial ``eco1-m13`` ran those steps by hand with the
+Makefile's commands on trial ``eco1-t13``'s database (which the first
+antenna stage writes as ``6_eco1_finished.odb``)::
+
+   eco1: eco1_repeater_p4_026520 sky130_fd_sc_hd__buf_12 on eco1_iso_net_308 (driver eco1_repeater_p3_026518), 46.2 um from the driver
+   eco1: eco1_repeater_p4_126521 sky130_fd_sc_hd__buf_12 on eco1_iso_net_306 (driver eco1_iso_306), 35.4 um from the driver
+   eco1: antenna check 1, 0 pins over their ratio
+
+then ``make eco1-gds eco1-compare eco1-picture eco1-checks eco1-signoff`` at
+``c2691de``. Sign-off passed every check but ``frozen`` (release 1.1's
+names), ``goals`` (release 1.2's counts) and ``record`` (release 1.2's
+figures). ``make eco1-plan`` then wrote the configuration of ``ddc26fa``
+from that run.
+
+Run ``eco1-r13`` is ``make eco1-signoff ECO1_RECORD=1`` at ``ddc26fa`` on
+the database of trial ``eco1-m13``::
+
+   SIGNOFF PASS curacao_dfc-eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The frozen check passes all 8 items and the goals pass; ``record`` is not
+applicable because the run wrote its 16 figures, now in ``runs/signoff.csv``.
+
+.. list-table:: Engineering change 1, release 1.2 (eco1-rel) and release 1.3 (eco1-r13)
+   :header-rows: 1
+
+   * - Figure
+     - eco1-rel
+     - eco1-r13
+   * - cells added, removed, resized, moved
+     - 1,738, 449, 0, 0
+     - 1,538, 357, 0, 0
+   * - nets rerouted
+     - 3,558
+     - 3,194
+   * - setup at ss, hold (ns)
+     - +0.114, +0.091
+     - +0.111, +0.045
+   * - pins over 0.5 ns at ss, tt, ff
+     - 0, 0, 0
+     - 0, 0, 0
+   * - cell area (um2), wirelength (um)
+     - 466,052, 3,044,617
+     - 465,426, 3,022,612
+   * - power (mW)
+     - 134.04
+     - 133.63
+   * - ``clk`` skew (own check; sign-off's figure)
+     - 0.68 ns
+     - 0.70 ns; 0.76 ns
+   * - scan chains
+     - 586 x 7, 585 x 1
+     - 586 x 7, 585 x 1
+
+The picture of the changed block is ``runs/eco1_r13.png``.
+
+Run ``eco1-clean13`` is ``make eco1-all THREADS=8 ECO1_THREADS=8
+ECO1_RECORD=1`` on a clean clone of ``c2691de`` with run ``pass12``'s final
+database as the start, whose copy ``build/eco1/src`` was brought to
+``ddc26fa`` (the patch, the patched review table and the layout
+configuration) while its function checks ran, since ``make`` copies it once.
+It reproduces the ECO in one command; it had not finished when release 1.3
+was recorded.

@@ -343,6 +343,63 @@ not reached.
      - 0
      - 453,026 cells
      - run eco1-layout
+   * - t22-function
+     - ad3b2c6
+     - ``signoff run --only lock,design,bench,coverage,mutants``: the core
+       reset assertion fails on the old synchronizer (``t22-before``) and
+       passes on the mended one; mutants 27/30 and 19/20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - runs pass11 and pass12
+   * - pass11
+     - ad3b2c6, bed724a
+     - full flow from a clean clone, ``make signoff``: SIGNOFF FAIL, one net
+       1 ps over the slew limit after the ECO
+     - +0.127 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.064
+     - 0
+     - 0
+     - 39,231 cells
+     - runs pass11 and pass12
+   * - pass12
+     - 8eb4ef7
+     - ``pass11``'s build, ECO to final redone with the 0.49 ns slew margin,
+       ``make signoff SIGNOFF_RECORD=1``, ``make handoff``: SIGNOFF PASS
+       ``curacao_dfc`` (29), IHP SIGNOFF OPEN (12), own checks pass
+     - +0.126 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.064
+     - 0
+     - 0
+     - 453,396 um2
+     - runs pass11 and pass12
+   * - eco1-t13
+     - 8eb4ef7
+     - ECO 1 on ``pass12``: electrical fails on 10 pins (two nets), frozen
+       on release 1.1's names
+     - +0.111 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.045
+     - \-
+     - 0
+     - 465,386 um2
+     - runs pass11 and pass12
+   * - eco1-m13, eco1-r13
+     - c2691de, ddc26fa
+     - ``eco1-t13`` with the mending pass after the antenna stage, then the
+       planned configuration and ``make eco1-signoff ECO1_RECORD=1``
+     - +0.111 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.045
+     - \-
+     - 0
+     - 465,426 um2
+     - runs pass11 and pass12
 
 Run ``function`` is sign-off's own check of the RTL at ``95c3495``
 (``signoff run signoff/curacao_dfc.toml --only lock,design,bench,mutants,coverage``):

@@ -9,80 +9,92 @@ The block is placed and routed on sky130hd at 80 MHz with our own Yosys and
 OpenROAD flow, and synthesized on IHP SG13G2 as the reference. It is built
 with 8 pixels per cycle in the feature datapath.
 
-![Routed block](runs/final_pass10.png)
+![Routed block](runs/final_pass12.png)
 
-The picture shows run `pass10`, the release run of version 1.1 (commit
-`0c2bf07`): ten banks in two rows of five, the line-buffer pairs in columns 0
-to 3, the tree banks in column 4, and the logic in the band between the rows.
+The picture shows run `pass12`, the base block of release 1.3: ten banks in
+two rows of five, the line-buffer pairs in columns 0 to 3, the tree banks in
+column 4, and the logic in the band between the rows.
 
-Release 1.2 (commit `3a43ddd`) is release 1.1's routed block with
-engineering change 1, the near-tie `MARGIN` register, made as an ECO on the
-routed database. Its sign-off under `curacao_dfc-eco1` gives **SIGNOFF
-PASS** (run `eco1-rel`, section Release 1.2 below).
+Release 1.3 (commit `ddc26fa`) holds the bank stop through the core reset.
+Its base block was laid out again from its sources and signs off (**SIGNOFF
+PASS** on `curacao_dfc`, run `pass12`), and engineering change 1, the
+near-tie `MARGIN` register, was made again as an ECO on that routed block
+and signs off under `curacao_dfc-eco1` (**SIGNOFF PASS**, run `eco1-r13`).
+The block that carries the change is the deliverable; section Release 1.3
+gives both.
 
 ## Targets and results
 
-The figures of this section are release 1.1's (run `pass10`); release 1.2
-changes a few of them, as its section shows.
+The figures of this section are those of release 1.3's base block (run
+`pass12`); engineering change 1 changes a few of them, as section Release
+1.3 shows.
 
-Release 1.1 is **signed off on the sky130 level**. Its clean run `pass10` ends
-in **SIGNOFF PASS**: 30 of sign-off's checks pass, among them slack (setup
+The base block is **signed off on the sky130 level**. Run `pass12` ends in
+**SIGNOFF PASS**: 29 of sign-off's checks pass, among them slack (setup
 and hold in both modes at every corner), clocks, electrical, DRC, LVS,
 antennas, routing, grid, IR drop, power, gate-level simulation, equivalence,
-rtl, crossings, bench, coverage, mutants, lock and record. The IHP level ends
-in SIGNOFF OPEN with 13 checks passing (among them gatesim, equiv, rtl,
-structure, crossings, bench, coverage and mutants), and the checks that need a
-layout stand as rows that start with `tool:`, since the reference is
-synthesis only.
+rtl, crossings, bench, coverage, mutants and lock, and record is not
+applicable because the run wrote its figures. The IHP level ends in SIGNOFF
+OPEN with 12 checks passing (among them gatesim, equiv, rtl, structure,
+crossings, bench, coverage and mutants), and the checks that need a layout
+stand as rows that start with `tool:`, since the reference is synthesis
+only.
 
 The block is flat, so sign-off's timing is its flat timing. Each figure below
-names the run that made it (records in `runs/`). Run `pass10` is `make gds
-synth-ihp` on a clean clone of `442eb7d` beside a link to the locked limits,
-then `make signoff` and `make handoff` on `0c2bf07` in the same clone, where
-no stage was redone (`runs/18_pass10.rst`). Its figures are those of commit
-`0c2bf07`. The first closing run, `pass8` on `d0abade` (`runs/12_pass8.rst`),
-ended in SIGNOFF OPEN with one pin 3 ps over the slew limit.
+names the run that made it (records in `runs/`). Run `pass11` is `make gds
+synth-ihp` on a clean clone of `ad3b2c6` beside a link to the locked limits,
+and run `pass12` is its build with the ECO, final and GDS stages redone on
+`8eb4ef7`, then `make signoff SIGNOFF_RECORD=1` and `make handoff` there
+(`runs/19_pass12.rst`). Its figures are those of commit `8eb4ef7`, whose
+sources and flow release 1.3 keeps. Run `pass11` ended in SIGNOFF FAIL with
+one net 1 ps over the slew limit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate | 1 blob per 48 cycles | 48 cycles | sign-off bench, `pass10` |
-| Blobs dropped at that rate | 0 | 0 | sign-off bench, `pass10` |
-| Descriptor-to-result latency | at most 96 cycles | 94 cycles | sign-off bench, `pass10` |
-| Mutants caught (sky130 level) | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants, `pass10` |
-| Mutants caught (IHP level) | 85% | 27 of 30, 19 of 20 | sign-off mutants on the IHP level, `pass10` |
-| Coverage | 90% of lines and branches | 100% of lines, 429 of 430 branches | sign-off coverage, `pass10` |
-| Size | about 36,000 cells | 39,440 cells from synthesis | sign-off size, `pass10` |
-| Core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns met | +0.145 ns | sign-off slack, `pass10` |
-| Hold, worst over the corners (func) | met | +0.087 ns | sign-off slack, `pass10` |
-| Scan shift (20 MHz), setup and hold | met | met at every corner | sign-off slack, `pass10` |
-| Port registers against the mean clock arrival | 0.5 ns | within it at every corner | sign-off clocks, `pass10` |
-| Clock pin slew at tt | 150 ps | within it | sign-off clocks, `pass10` |
-| Slew at ss | 0.5 ns | none over (worst 0.489 ns at a bank address pin), none at tt or ff | sign-off electrical, `pass10` |
-| Static IR drop | 3% per rail | passes (0.24%, 4.41 mV) | sign-off ir, `pass10` |
-| Power at the workload | (no limit) | 133.9 mW | sign-off power, `pass10` |
-| DRC, LVS, antennas, routing | clean | clean; LVS 10 of 10, antennas and routing clean | sign-off, `pass10` |
-| Register names against the RTL | every register matched | every register matched | sign-off rtl, `pass10` |
-| Cell area | (none; release 1.0 488,260 um2) | 453,026 um2 | sign-off size, `pass10` |
-| Outline | frozen 3,667.58 x 1,833.79 um | as frozen, 48.01% at the floorplan, 50.85% after routing | `make check-utilization`, `pass10` |
-| Clock tree (floorplan, Clocking) | `clk` skew 1.0 ns, banks ahead of their capture flops | `clk` skew 0.50 ns (4.18 to 4.68 ns at ss); banks ahead by at least 0.229 ns | `make check-clock-tree`, `pass10` |
-| Clock-tree nets | 0.5 ns at ss | 880 tree nets, worst 0.407 ns at ss and 0.273 ns at tt on the placement estimate | `make check-clock-nets`, `pass10` |
-| Scan chains | 8, equal within one flop | 584 x 7, 583 x 1, all shift | `make check-scan`, `pass10` |
-| Four-state reset run | no control output unknown | none unknown, from each of 16 power-up states of the reset synchronizer | `make check-xprop`, `pass10` |
-| Hand-off views | each checked | LEF, GDS and both timing models pass their checks; models within 4 ps of flat timing at ss and 2 ps at ff | `make handoff`, `pass10` |
-| IHP reference at slow_1p08V_125C | meets 12.5 ns after synthesis | +4.856 ns | `make sta-ihp`, `pass10` |
-| IHP reference hold at fast_1p32V_m40C | reported | -0.242 ns (no hold repair before placement) | `make sta-ihp`, `pass10` |
-| IHP netlist runs the testbench | every run passes | all 24 gate-level items on the netlist | sign-off gatesim on the IHP level, `pass10` |
+| Sustained rate | 1 blob per 48 cycles | 48 cycles; the rate holds for descriptors that arrive at an average age of 10 lines or more (Curacao-DFC specification, Rate and latency) | sign-off bench, `pass12` |
+| Blobs dropped at that rate | 0 | 0 | sign-off bench, `pass12` |
+| Descriptor-to-result latency | at most 96 cycles | 94 cycles | sign-off bench, `pass12` |
+| Mutants caught (sky130 level) | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, `pass12` |
+| Mutants caught (IHP level) | 85% | 27 of 30, 19 of 20 | sign-off mutants on the IHP level, `pass12` |
+| Coverage | 90% of lines and branches | 100% of lines, 431 of 432 branches | sign-off coverage, `pass12` |
+| Size | about 36,000 cells | 39,231 cells from synthesis | sign-off size, `pass12` |
+| Core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns met | +0.126 ns | sign-off slack, `pass12` |
+| Hold, worst over the corners (func) | met | +0.064 ns (ff) | sign-off slack, `pass12` |
+| Scan shift (20 MHz), setup and hold | met | met at every corner | sign-off slack, `pass12` |
+| Port registers against the mean clock arrival | 0.5 ns | within it at every corner (0.259 ns) | sign-off clocks, `pass12` |
+| Clock pin slew at tt | 150 ps | 128 ps | sign-off clocks, `pass12` |
+| Slew at ss | 0.5 ns | none over (worst 0.477 ns at a bank address pin), none at tt or ff | sign-off electrical, `pass12` |
+| Static IR drop | 3% per rail | passes (0.17%, 3.07 mV) | sign-off ir, `pass12` |
+| Power at the workload | (no limit) | 133.5 mW | sign-off power, `pass12` |
+| DRC, LVS, antennas, routing | clean | clean; LVS 10 of 10, antennas and routing clean | sign-off, `pass12` |
+| Register names against the RTL | every register matched | every register matched | sign-off rtl, `pass12` |
+| Cell area | (none; release 1.0 488,260 um2) | 453,396 um2 | sign-off placement, `pass12` |
+| Outline | frozen 3,667.58 x 1,833.79 um | as frozen, 48.02% at the floorplan, 50.85% after routing | `make check-utilization`, `pass12` |
+| Clock tree (floorplan, Clocking) | `clk` skew 1.0 ns, banks ahead of their capture flops | `clk` skew 0.70 ns (4.09 to 4.79 ns at ss); banks ahead by at least 0.167 ns | `make check-clock-tree`, `pass12` |
+| Clock-tree nets | 0.5 ns at ss | 876 tree nets, worst 0.376 ns at ss on the placement estimate | `make check-clock-nets`, `pass12` |
+| Scan chains | 8, equal within one flop | 584 x 7, 583 x 1, all shift | `make check-scan`, `pass12` |
+| Four-state reset run | no control output unknown | none unknown, from each of 16 power-up states of the reset synchronizer | `make check-xprop`, `pass12` |
+| Hand-off views | each checked | LEF, GDS and both timing models pass their checks; models within 2 ps of flat timing at ss and 1 ps at ff | `make handoff`, `pass12` |
+| IHP reference at slow_1p08V_125C | meets 12.5 ns after synthesis | +4.855 ns | `make sta-ihp`, `pass11` |
+| IHP reference hold at fast_1p32V_m40C | reported | -0.242 ns (no hold repair before placement) | `make sta-ihp`, `pass11` |
+| IHP netlist runs the testbench | every run passes | all 24 gate-level items on the netlist | sign-off gatesim on the IHP level, `pass12` |
 
 Figures in bold miss their limit; `signoff/pending` holds each with its cause.
 
 ## RTL freeze
 
 The RTL was frozen at commit `0cfa3d4`, and later RTL changes need a reason
-from a report, a review or a failing test. The one change since is the pixel
-writer's hold decision, which now comes from the fetch's registers (review
+from a report, a review or a failing test. Two changes have been made since.
+The pixel writer's hold decision now comes from the fetch's registers (review
 R12): the whole sign-off run `pass3` missed setup by 2.742 ns on that path,
-about 40 cells from `u_line_writer.line_count` to `input_data`. Coverage is
-part of CI and stands at 100% of lines and 429 of 430 branches.
+about 40 cells from `u_line_writer.line_count` to `input_data`. The core
+reset synchronizer holds the bank stop while the internal reset is asserted
+(release 1.3): after a pulse of `rst_n` seen at a single edge the stop was
+released at edge 4, so the banks sampled inputs at edge 5 that the reset's
+clear was still moving, on a path that static timing does not bound. An
+assertion in the synchronizer fails the `core_reset` run on the old
+synchronizer and passes on the new one. Coverage is part of CI and stands at
+100% of lines and 431 of 432 branches.
 
 The outline was fixed at freeze, and the floorplan takes it as given, so
 utilization now follows the netlist:
@@ -92,10 +104,36 @@ utilization now follows the netlist:
 | Die | 3,667.58 | 1,833.79 | 6,725,571.5 |
 | Core | 3,647.34 | 1,811.52 | 6,607,229.4 |
 
-Utilization at the floorplan is 48.01% in run `pass10` (instances, banks and
+Utilization at the floorplan is 48.02% in run `pass12` (instances, banks and
 taps over the core; `make check-utilization`).
 
 ## Closed and open
+
+Closed in release 1.3 (runs `pass12` and `eco1-r13`, commit `ddc26fa`):
+
+- Core reset: the bank stop is held while the internal core reset is
+  asserted, so after a pulse of `rst_n` seen at a single edge the stop and
+  the reset are released together at edge 5, and no bank samples an input
+  that the reset's clear is still moving. Before, the stop was released at
+  edge 4 and the banks sampled at edge 5 on a path that static timing does
+  not bound. The assertion that checks it failed the `core_reset` run on the
+  old synchronizer (run `t22-before`) and passes on both levels, and on the
+  change's copy, in runs `pass12` and `eco1-r13`.
+- Documents: the interface and specification now say what the block does at
+  ten places that they left open or stated otherwise (ready after the core
+  reset's release, the order of the status codes, `clk` stopped while the
+  ring runs, the end of the writer hold, selection after a line completes,
+  busy after a run cut short, the descriptor age that the sustained rate
+  needs, `STATUS[1]` after a transfer, the beat count at the core reset, and
+  `0x02` just after the release).
+- ECO stage slew margin: the ECO sizes and places repeaters to 0.49 ns and
+  judges the result at 0.5 ns, since its changed cells are legalised and
+  rerouted after they are judged. Run `pass11` ended with one net 1 ps over
+  the limit; run `pass12` has none.
+- Engineering change 1 on the new block: the layout ECO runs a mending pass
+  of its sizing stage after the antenna diodes, and the antenna stage again.
+  Trial `eco1-t13` without it had 10 pins over the slew limit on two nets
+  (worst 0.591 ns); run `eco1-r13` has none.
 
 Closed in release 1.2 (run `eco1-rel`, commit `3a43ddd`):
 
@@ -136,23 +174,99 @@ Closed in release 1.1, each with its figure in run `pass10` against release
 
 Open:
 
-- Cell area is 4.3% over run `pass5`'s, from the margins at global route. No
+- Cell area is 4.4% over run `pass5`'s, from the margins at global route. No
   area recovery after repair was tried.
-- The routed block misses setup by 12 ps before the ECO, whose timing repair
-  recovers it (+0.145 ns).
+- `clk`'s skew in the own check is 0.70 ns in run `pass12` (0.50 ns in
+  release 1.1, limit 1.0 ns), and hold at ff +0.064 ns (+0.087 ns); the new
+  tree was not compared branch by branch with release 1.1's.
+- The path from the core reset's clear to the bank inputs is still not timed
+  (OpenSTA leaves the clear arcs out by default). The banks are now
+  deselected while it settles, and no check bounds it otherwise.
 - The `scan_in` wires got longer with the new chain order (longest 1,208 um,
   under the slew limit); chains that start and end at the south edge would
   shorten both ends.
-- The ECO of release 1.2 costs 31 ps of worst setup on release 1.1's own
-  worst path (`node_word[26]` to a tree bank's address, +0.145 -> +0.114
-  ns), which crosses one neighbour net that the router moved; and `clk`'s skew grows
-  from 0.50 to 0.68 ns (limit 1.0 ns), since the `MARGIN` flops hang 180 ps
-  earlier than any old register, behind one clock buffer under their gate
-  (record `runs/17_eco1_layout.rst`, Not done).
+- Engineering change 1 costs worst setup and hold on the block it is made
+  on: +0.145 -> +0.114 ns in release 1.2 (release 1.1's own worst path,
+  which crosses one neighbour net that the router moved), and +0.126 ->
+  +0.111 ns of setup and +0.064 -> +0.045 ns of hold in release 1.3. The
+  `MARGIN` flops hang earlier than any old register, behind one clock buffer
+  under their gate, and sign-off's `clk` skew figure is 0.76 ns on the
+  changed block of release 1.3 (record `runs/17_eco1_layout.rst`, Not done).
+- The layout ECO's slew closure rests on a few long nets from the isolation
+  buffers to the buffers among the base block's loads, where no filler lets
+  a driver grow. On run `pass11`'s block the ECO passed electrical without
+  the mending pass, and on run `pass12`'s it needed it. Release 1.3's ECO
+  database was assembled from the trial's stages and the mending steps run
+  by hand; a single `make eco1-all` from a clean clone of `ddc26fa` (run
+  `eco1-clean13`) was started and had not finished when this release was
+  made.
 - The IHP level has no floorplan, supply nets or routing, so its layout and
   timing checks stay on `tool:` rows with the lines that sign-off printed;
   the stand-ins are `make sta-ihp` and `make early`. Its hold at the fast
   corner is -0.242 ns without any hold repair.
+
+## Release 1.3: the bank stop held through the core reset
+
+Release 1.3 is commit `ddc26fa`. It changes one module, the core reset
+synchronizer, so that the bank stop stays active while the internal core
+reset is asserted (Curacao-DFC specification, Clocks, resets and modes), and
+it brings the interface and specification into line with the block at ten
+places. The base block was laid out again from its sources, and
+engineering change 1 was made again on its routed database.
+
+Base block, `make signoff` (run `pass12`, record `runs/19_pass12.rst`):
+
+    SIGNOFF PASS curacao_dfc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN curacao_dfc_ihp (not signed off): 12 passed; open: placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks and `make handoff` pass. The first run, `pass11`, failed
+sign-off's electrical check with one net 1 ps over the slew limit after the
+flow's ECO; the ECO now sizes to 0.49 ns and run `pass12` redid the ECO,
+final and GDS stages on `pass11`'s build.
+
+Engineering change 1 on the new base block:
+
+    SIGNOFF PASS curacao_dfc-eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Run `eco1-r13` is `make eco1-signoff ECO1_RECORD=1` on `ddc26fa`, on the
+database of trial `eco1-m13`. That trial is `make eco1-all` at `8eb4ef7` on
+run `pass12`'s final database (trial `eco1-t13`), then the mending steps that
+`make eco1-layout` runs from `c2691de` on (a sizing pass after the antenna
+diodes, and the antenna stage again), run by hand with the Makefile's
+commands on `eco1-t13`'s database, then `make eco1-gds eco1-compare
+eco1-picture eco1-checks eco1-signoff` at `c2691de` and `make eco1-plan`,
+which wrote the configuration of `ddc26fa`. Trial `eco1-t13` had failed
+sign-off's electrical check with 10 pins on two nets, both after the
+stage's last check: 0.591 ns behind the last sizing pass's own repeater, and
+0.555 ns on a net lengthened by the full reroute that its antenna diode
+takes. The mending pass gave each net a `buf_12` repeater. Against run
+`pass12`'s final database sign-off counts **1,538 cells added, 357 removed,
+0 resized, 0 moved, and 3,194 nets rerouted**, and the frozen check passes
+every item. The function checks of the patched copy and its IHP reference
+passed in trial `eco1-t13` (bench, coverage, mutants and the change's three
+faults; IHP gatesim). The picture is `runs/eco1_r13.png`, and the runs are
+recorded in `runs/19_pass12.rst`.
+
+| Figure | Release 1.1 (`pass10`) | Release 1.3 base (`pass12`) | Release 1.2 (`eco1-rel`) | Release 1.3 with the change (`eco1-r13`) |
+|---|---|---|---|---|
+| Sign-off verdict (sky130) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup at ss (func) | +0.145 ns | +0.126 ns | +0.114 ns | +0.111 ns |
+| Hold, worst corner (func) | +0.087 ns | +0.064 ns | +0.091 ns | +0.045 ns |
+| Pins over the slew limit at ss, tt, ff | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| `clk` skew (own check) | 0.50 ns | 0.70 ns | 0.68 ns | 0.70 ns |
+| Power at the workload | 133.93 mW | 133.54 mW | 134.04 mW | 133.63 mW |
+| Cell area | 453,026 um2 | 453,396 um2 | 466,052 um2 | 465,426 um2 |
+| Wire length | 2,899,333 um | 2,885,382 um | 3,044,617 um | 3,022,612 um |
+| Cells added, removed by the change | | | 1,738, 449 | 1,538, 357 |
+| Descriptor-to-result latency | 94 cycles | 94 cycles | 95 cycles | 95 cycles |
+
+The rows still in `signoff/pending` are release 1.1's, unchanged: the IHP
+level's `tool:` rows and `ihp_hold` (-0.242 ns at the fast corner on the
+synthesized netlist, run `pass11`). Every `tool:` row was run again in run
+`pass12` (`signoff` 1.6d) and failed with the same lines as before but for
+three counts of the new netlist (overlaps, supply pins, open nets), which the
+rows now quote. The
+changed block's configuration has no pending row.
 
 ## Release 1.2: engineering change 1
 
@@ -245,7 +359,8 @@ nets, antenna diodes, GDS, own checks and sign-off under
 Release 1.1 is commit `0c2bf07`. Its clean `make signoff` (run `pass10`, a
 clean clone beside a link to the locked limits, every stage from the
 Makefile) gave SIGNOFF PASS on the sky130 level and SIGNOFF OPEN with
-13 checks passing on the IHP level. The figures above are that run's. The
+13 checks passing on the IHP level, with the figures in the table below and
+in `runs/18_pass10.rst`. The
 first closing run, `pass8` on `d0abade`, ended with one write-bus pin 3 ps
 over the slew limit after the ECO, and run `pass9` (the ECO sizing for
 0.48 ns) with two; the larger margin for those nets at global route closed
@@ -305,18 +420,22 @@ then takes one minute instead of ten. On a clean clone of commit `0c2bf07`
 also running sign-off, `.ci/run` passed 6 of 6 steps in 13 minutes 29
 seconds. On a clean clone of `15255ed` (release 1.2 with its release note),
 at the default 8 threads and with an empty `HOME`, beside two sign-off runs,
-it passed 6 of 6 in 6 minutes 19 seconds.
+it passed 6 of 6 in 6 minutes 19 seconds. On a clean clone of `24143dc`
+(release 1.3's base block and its record) with an empty `HOME`, beside one
+sign-off run, it passed 6 of 6 in 10 minutes 36 seconds.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis,
 floorplan, power grid, placement with scan, clock trees, global and detailed
 routing, the ECO on extracted parasitics and its check, filler and
 streaming), runs the sign-off command on both levels and then the own checks
 (`make check-own`: scan shift through every chain, four-state reset
-simulation, outline, clock tree, clock-tree nets, targets). In run `pass10`
-at 8 threads the flow took 74 minutes, sign-off 37 and the own checks 12. `make handoff` writes the integration views under
+simulation, outline, clock tree, clock-tree nets, targets). In run `pass11`
+at 8 threads the flow took 57 minutes; in run `pass12` sign-off took 33
+minutes on the sky130 level and 5 on the IHP level, and the own checks 11,
+beside another 8-thread run. `make handoff` writes the integration views under
 `build/curacao_dfc/handoff/` and checks each one (see the integration notes).
 `make ring-chain` runs four blocks on one ring at RTL. `make eco1-all` runs
-engineering change 1 on release 1.1's final database (see above). `make
+engineering change 1 on the base block's final database (see above). `make
 compare-parasitics` times the worst routed paths on the extraction and on
 both estimates.
 
