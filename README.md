@@ -422,7 +422,9 @@ seconds. On a clean clone of `15255ed` (release 1.2 with its release note),
 at the default 8 threads and with an empty `HOME`, beside two sign-off runs,
 it passed 6 of 6 in 6 minutes 19 seconds. On a clean clone of `24143dc`
 (release 1.3's base block and its record) with an empty `HOME`, beside one
-sign-off run, it passed 6 of 6 in 10 minutes 36 seconds.
+sign-off run, it passed 6 of 6 in 10 minutes 36 seconds, and on a clean clone
+of `52a5e67` (release 1.3 recorded), beside an 8-thread ECO run, in 12
+minutes 3 seconds.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (synthesis,
 floorplan, power grid, placement with scan, clock trees, global and detailed
