@@ -193,7 +193,8 @@ What failed or went unchecked
   check bounds that path otherwise.
 * Trial ``eco1-m13``'s mending steps were run by hand with the Makefile's
   commands, on trial ``eco1-t13``'s database; the whole chain in one
-  ``make eco1-all`` is run ``eco1-clean13`` below.
+  ``make eco1-all`` (run ``eco1-clean13`` below) built the same netlist, and
+  its sign-off was not waited for.
 * The 16 PPC configuration was not built or run in these runs.
 
 Engineering change 1 on the new block
@@ -283,5 +284,7 @@ ECO1_RECORD=1`` on a clean clone of ``c2691de`` with run ``pass12``'s final
 database as the start, whose copy ``build/eco1/src`` was brought to
 ``ddc26fa`` (the patch, the patched review table and the layout
 configuration) while its function checks ran, since ``make`` copies it once.
-It reproduces the ECO in one command; it had not finished when release 1.3
-was recorded.
+Its layout stages ended with a final netlist (``6_eco1.v``) identical byte
+for byte to trial ``eco1-m13``'s, and the same comparison report
+(``eco1_compare.rpt``) and ``eco1:`` lines of the mending pass and the second
+antenna stage. Its sign-off had not finished when this record was written.

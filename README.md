@@ -197,9 +197,10 @@ Open:
   a driver grow. On run `pass11`'s block the ECO passed electrical without
   the mending pass, and on run `pass12`'s it needed it. Release 1.3's ECO
   database was assembled from the trial's stages and the mending steps run
-  by hand; a single `make eco1-all` from a clean clone of `ddc26fa` (run
-  `eco1-clean13`) was started and had not finished when this release was
-  made.
+  by hand. A single `make eco1-all` from a clean clone (run `eco1-clean13`)
+  built the same final netlist byte for byte, with the same comparison report
+  and mending-stage logs; its sign-off had not finished when this note was
+  written.
 - The IHP level has no floorplan, supply nets or routing, so its layout and
   timing checks stay on `tool:` rows with the lines that sign-off printed;
   the stand-ins are `make sta-ihp` and `make early`. Its hold at the fast
