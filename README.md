@@ -29,7 +29,7 @@ The figures of this section are those of release 1.3's base block (run
 `pass12`); engineering change 1 changes a few of them, as section Release
 1.3 shows.
 
-The base block is **signed off on the sky130 level**. Run `pass12` ends in
+The base block is **signed off on the sky130 level** by sign-off's checks, with one known fault that they do not see: 31 nets over the antenna ratio in the GDS (section Closed and open). Run `pass12` ends in
 **SIGNOFF PASS**: 29 of sign-off's checks pass, among them slack (setup
 and hold in both modes at every corner), clocks, electrical, DRC, LVS,
 antennas, routing, grid, IR drop, power, gate-level simulation, equivalence,
@@ -66,7 +66,7 @@ one net 1 ps over the slew limit.
 | Slew at ss | 0.5 ns | none over (worst 0.477 ns at a bank address pin), none at tt or ff | sign-off electrical, `pass12` |
 | Static IR drop | 3% per rail | passes (0.17%, 3.07 mV) | sign-off ir, `pass12` |
 | Power at the workload | (no limit) | 133.5 mW | sign-off power, `pass12` |
-| DRC, LVS, antennas, routing | clean | clean; LVS 10 of 10, antennas and routing clean | sign-off, `pass12` |
+| DRC, LVS, antennas, routing | clean | DRC, LVS 10 of 10, routing and `check_antennas` clean; **on the GDS, 31 nets break the met3 side-area ratio** (worst 11,986 against 5,938), not repaired: see Closed and open | sign-off, `pass12`; GDS figures from an antenna measurement of a clean build of `a8e450a` that was not run here |
 | Register names against the RTL | every register matched | every register matched | sign-off rtl, `pass12` |
 | Cell area | (none; release 1.0 488,260 um2) | 453,396 um2 | sign-off placement, `pass12` |
 | Outline | frozen 3,667.58 x 1,833.79 um | as frozen, 48.02% at the floorplan, 50.85% after routing | `make check-utilization`, `pass12` |
@@ -174,6 +174,26 @@ Closed in release 1.1, each with its figure in run `pass10` against release
 
 Open:
 
+- Antennas in the GDS: measured on the final GDS of a clean build of
+  `a8e450a`, with the metal and gates inside the banks, 31 nets have a metal
+  side area over gate area above the technology LEF's limit on met3, where a
+  driver or diode counts only from the metal that joins it. Worst: the `D`
+  pin of `u_desc_queue.pending_desc[8]` (net `net25316`), 11,986 against
+  5,938; then `u_fetch.paired[119]/D` (`_00125_`) 7,309 against 4,513 and
+  `u_ring.ring_wdata[21]/SCD` (`net25274`) 5,889 against 3,817. Sign-off's
+  antenna check (`check_antennas` on the technology and macro LEFs) passes
+  the same block, so the misses are not on a sign-off row, and no check of
+  the project measures them yet. What was read here, on run `pass13` (`make
+  gds THREADS=8` on a clean clone of `a8e450a`): each of the eight nets
+  named first is a two-pin net from a long-wire repeater (`buf_12`,
+  `buf_16`) or a `mux2_8` to one gate, and carries 7 to 11 `diode_2` cells
+  from the flow's antenna repair; the limits quoted equal the diffusion of
+  all those diodes, plus the driver's on the worst net (8.3 um2 there), so
+  the diodes are counted and still do not suffice. The kit's cell LEF gives every input
+  pin a gate area, and the banks' run-time LEF gives each of their 59 input
+  pins 0.06 um2, so no pin lacks one. Not done: a GDS measurement of the
+  project's own, and a repair that splits these wires (a buffer near the
+  gate, or a hop to a higher metal) in place of further diodes.
 - Cell area is 4.4% over run `pass5`'s, from the margins at global route. No
   area recovery after repair was tried.
 - `clk`'s skew in the own check is 0.70 ns in run `pass12` (0.50 ns in
