@@ -435,7 +435,7 @@ ECO1_ENV := TOP=$(TOP) OUT_DIR=$(ECO1_LAYOUT) PLATFORM_DIR=$(PLATFORM) THREADS=$
   FLOW_SCRIPTS=$(abspath $(SCRIPTS)) ECO1_SCRIPTS=$(abspath eco) QT_QPA_PLATFORM=offscreen
 
 .PHONY: eco1-start eco1-synth eco1-diff eco1-layout eco1-placed eco1-timing eco1-gds eco1-compare eco1-plan \
-  eco1-picture eco1-checks eco1-signoff eco1-all
+  eco1-picture eco1-checks eco1-removals eco1-signoff eco1-all
 
 eco1-start:
 ifeq ($(ECO1_START),$(OUT))
@@ -567,8 +567,15 @@ eco1-plan:
 # Own checks on the routed ECO: the scan chains against every flop, the clock tree and its
 # nets, and the antenna ratios on its GDS
 eco1-checks:
-	$(MAKE) -k check-scan check-clock-tree check-clock-nets check-antenna-gds CHECK_DB=$(ECO1_DB) \
+	$(MAKE) -k check-scan check-clock-tree check-clock-nets check-antenna-gds eco1-removals CHECK_DB=$(ECO1_DB) \
 	  CHECK_NETLIST=$(ECO1_LAYOUT)/6_eco1.v CHECK_GDS=$(ECO1_LAYOUT)/6_eco1.gds CHECK_OUT=$(ECO1)/checks
+
+# Each cell that the sign-off configuration lists as removed is one that the change leaves
+# without loads (ECO1_PLAN names another configuration to check)
+ECO1_PLAN ?= eco/curacao_dfc_eco1_layout.toml
+eco1-removals:
+	$(call run_check,env ECO1_PLAN=$(ECO1_PLAN) ECO1_START_DB=$(ECO1_START)/6_final.odb ECO1_DB=$(ECO1_DB) \
+	  $(CHECK_OPENROAD) eco/eco1_removals.tcl,eco1_removals,900)
 
 # Picture of the routed ECO with its new cells highlighted
 eco1-picture:

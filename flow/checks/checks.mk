@@ -70,8 +70,9 @@ check-targets:
 
 # Antenna ratios on the GDS, cells' and banks' layouts included, level by level
 # Sign-off's antenna check runs check_antennas on the database, which sees a cell or bank
-# only through its LEF; this reads the drawn layout, and stands in for that check as its
-# pending row in signoff/pending says.
+# only through its LEF (the flow's copy of the cell LEF, without diode_2's gate area).
+# This reads the drawn layout itself, so a LEF value that differs from the layout shows
+# here as a net over the limit.
 check-antenna-gds:
 	$(call run_check,env GDS=$(CHECK_GDS) DB=$(CHECK_DB) OUT=$(CHECK_OUT)/antenna_gds THREADS=$(CHECK_THREADS) \
 	  bash $(CHECKS)/antenna_gds.sh,antenna_gds,3600)
