@@ -434,6 +434,54 @@ not reached.
      - 0
      - 453,334 um2
      - runs relG, pass14 and pass15
+   * - pass16
+     - da07b25
+     - ``make gds`` with an empty build folder, ``make signoff``, ``make
+       handoff``: SIGNOFF PASS ``curacao_dfc`` (30, every figure equal to
+       ``pass15``'s), IHP SIGNOFF OPEN (13), own checks and hand-off pass
+     - +0.113 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.061
+     - \-
+     - 0
+     - 453,334 um2
+     - runs pass16, eco1-t14 and eco1-r14
+   * - eco1-t14
+     - da07b25
+     - ECO 1 on ``pass16`` (``make eco1-layout eco1-gds eco1-compare
+       eco1-picture``): 50 diodes, GDS antenna measurement passes; frozen
+       fails on release 1.3's plan
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1,536 cells added, 361 removed
+     - runs pass16, eco1-t14 and eco1-r14
+   * - relJ
+     - ddc26fa
+     - ``make gds`` on a clean clone, then ``make eco1-placed``: 357 dead
+       cells removed, 1,457 cells placed, to compare release 1.3's removals
+       with ``eco1-t14``'s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - runs pass16, eco1-t14 and eco1-r14
+   * - eco1-r14
+     - 8cc9aa3
+     - ``make eco1-plan``, then ``make eco1-signoff ECO1_RECORD=1`` on
+       ``eco1-t14``: SIGNOFF PASS ``curacao_dfc-eco1`` (29), ``make
+       eco1-checks`` passes
+     - +0.104 (sign-off)
+     - 0 (sign-off)
+     - met (sign-off), +0.043
+     - \-
+     - 0
+     - 465,421 um2
+     - runs pass16, eco1-t14 and eco1-r14
 
 Run ``function`` is sign-off's own check of the RTL at ``95c3495``
 (``signoff run signoff/curacao_dfc.toml --only lock,design,bench,mutants,coverage``):

@@ -9,93 +9,76 @@ The block is placed and routed on sky130hd at 80 MHz with our own Yosys and
 OpenROAD flow, and synthesized on IHP SG13G2 as the reference. It is built
 with 8 pixels per cycle in the feature datapath.
 
-![Routed block](runs/final_pass12.png)
+![Routed block](runs/final_pass16.png)
 
-The picture shows run `pass12`, the base block of release 1.3: ten banks in
+The picture shows run `pass16`, the base block of release 1.4: ten banks in
 two rows of five, the line-buffer pairs in columns 0 to 3, the tree banks in
 column 4, and the logic in the band between the rows.
 
-Release 1.3 (commit `ddc26fa`) holds the bank stop through the core reset.
-Its base block was laid out again from its sources and signs off (**SIGNOFF
-PASS** on `curacao_dfc`, run `pass12`), and engineering change 1, the
-near-tie `MARGIN` register, was made again as an ECO on that routed block
-and signs off under `curacao_dfc-eco1` (**SIGNOFF PASS**, run `eco1-r13`).
-The block that carries the change is the deliverable; section Release 1.3
-gives both.
-
-Since release 1.3 (commits `5769602` to `397cad1`), the flow repairs the
-antenna ratios that the GDS shows. Release 1.3's base block passes sign-off's
-antenna check but holds 38 nets over the technology LEF's side-area ratio in
-its GDS (run `relG`), because the kit's cell LEF gives the antenna diode a
-gate area that `check_antennas` adds under each net. The flow now reads a
-copy without it, its ECO stage splits the nets that diodes do not serve, and
-a second ECO round repairs slew on the first round's extraction. The block
-laid out again that way (run `pass15`, flow at `397cad1`) has no net over the
-ratio on any metal in the GDS (`make check-antenna-gds`) and signs off:
-**SIGNOFF PASS** on `curacao_dfc`, 29 checks, with setup +0.113 ns, hold
-+0.061 ns (ff), no slew pin over (worst 0.477 ns) and 133.5 mW, and every
-own check of `make check-own` passes. Engineering
-change 1 has not yet been made again on this block, so it is not a release;
-section Closed and open lists what is open.
+Release 1.4 (commit `8cc9aa3`) carries the antenna repair. Its base block
+was laid out from its sources with the flow of `397cad1` and signs off
+(**SIGNOFF PASS** on `curacao_dfc`, run `pass16`), and no net of its GDS
+breaks the technology LEF's side-area ratio on any metal (`make
+check-antenna-gds`). Engineering change 1, the near-tie `MARGIN` register,
+was made again as an ECO on that routed block with its patch and scripts
+unchanged, and signs off under `curacao_dfc-eco1` (**SIGNOFF PASS**, run
+`eco1-r14`); its GDS passes the same measurement. The block that carries the
+change is the deliverable; section Release 1.4 gives both. Release 1.3's GDS
+has 38 nets over the ratio (run `relG`) and is replaced by release 1.4.
 
 ## Targets and results
 
-The figures of this section are those of release 1.3's base block (run
-`pass12`); engineering change 1 changes a few of them, as section Release
-1.3 shows.
+The figures of this section are those of release 1.4's base block (run
+`pass16`); engineering change 1 changes a few of them, as section Release
+1.4 shows.
 
-Release 1.3's base block is signed off on the sky130 level by sign-off's
-checks, but its GDS breaks the antenna rule on 38 nets, which those checks did
-not see; the block of run `pass15` repairs them and signs off (section Closed
-and open). Run `pass12` ends in
-**SIGNOFF PASS**: 29 of sign-off's checks pass, among them slack (setup
-and hold in both modes at every corner), clocks, electrical, DRC, LVS,
-antennas, routing, grid, IR drop, power, gate-level simulation, equivalence,
-rtl, crossings, bench, coverage, mutants and lock, and record is not
-applicable because the run wrote its figures. The IHP level ends in SIGNOFF
-OPEN with 12 checks passing (among them gatesim, equiv, rtl, structure,
-crossings, bench, coverage and mutants), and the checks that need a layout
-stand as rows that start with `tool:`, since the reference is synthesis
-only.
+Run `pass16` ends in **SIGNOFF PASS**: 30 of sign-off's checks pass, among
+them slack (setup and hold in both modes at every corner), clocks,
+electrical, DRC, LVS, antennas, routing, grid, IR drop, power, gate-level
+simulation, equivalence, rtl, crossings, bench, coverage, mutants, lock and
+record (every figure equal to the recorded one). The IHP level ends in
+SIGNOFF OPEN with 13 checks passing (among them gatesim, equiv, rtl,
+structure, crossings, bench, coverage, mutants and record), and the checks
+that need a layout stand as rows that start with `tool:`, since the
+reference is synthesis only.
 
 The block is flat, so sign-off's timing is its flat timing. Each figure below
-names the run that made it (records in `runs/`). Run `pass11` is `make gds
-synth-ihp` on a clean clone of `ad3b2c6` beside a link to the locked limits,
-and run `pass12` is its build with the ECO, final and GDS stages redone on
-`8eb4ef7`, then `make signoff SIGNOFF_RECORD=1` and `make handoff` there
-(`runs/19_pass12.rst`). Its figures are those of commit `8eb4ef7`, whose
-sources and flow release 1.3 keeps. Run `pass11` ended in SIGNOFF FAIL with
-one net 1 ps over the slew limit.
+names the run that made it (records in `runs/`). Run `pass16` is `make gds
+THREADS=8` in a checkout of `da07b25` with an empty build folder, then `make
+signoff` and `make handoff` there (`runs/21_pass16.rst`). It repeats every
+recorded figure of run `pass15`, the first layout with the flow of `397cad1`,
+whose sources and flow release 1.4 keeps.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained rate | 1 blob per 48 cycles | 48 cycles; the rate holds for descriptors that arrive at an average age of 10 lines or more (Curacao-DFC specification, Rate and latency) | sign-off bench, `pass12` |
-| Blobs dropped at that rate | 0 | 0 | sign-off bench, `pass12` |
-| Descriptor-to-result latency | at most 96 cycles | 94 cycles | sign-off bench, `pass12` |
-| Mutants caught (sky130 level) | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, `pass12` |
-| Mutants caught (IHP level) | 85% | 27 of 30, 19 of 20 | sign-off mutants on the IHP level, `pass12` |
-| Coverage | 90% of lines and branches | 100% of lines, 431 of 432 branches | sign-off coverage, `pass12` |
-| Size | about 36,000 cells | 39,231 cells from synthesis | sign-off size, `pass12` |
-| Core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns met | +0.126 ns | sign-off slack, `pass12` |
-| Hold, worst over the corners (func) | met | +0.064 ns (ff) | sign-off slack, `pass12` |
-| Scan shift (20 MHz), setup and hold | met | met at every corner | sign-off slack, `pass12` |
-| Port registers against the mean clock arrival | 0.5 ns | within it at every corner (0.259 ns) | sign-off clocks, `pass12` |
-| Clock pin slew at tt | 150 ps | 128 ps | sign-off clocks, `pass12` |
-| Slew at ss | 0.5 ns | none over (worst 0.477 ns at a bank address pin), none at tt or ff | sign-off electrical, `pass12` |
-| Static IR drop | 3% per rail | passes (0.17%, 3.07 mV) | sign-off ir, `pass12` |
-| Power at the workload | (no limit) | 133.5 mW | sign-off power, `pass12` |
-| DRC, LVS, antennas, routing | clean | DRC, LVS 10 of 10, routing and `check_antennas` clean; **on the GDS, 38 nets break the side-area ratio** (35 on met3, 3 on met4; worst 11,961 against 5,938); the repaired block of run `pass15` has none, and sign-off's antenna check passes it | sign-off, `pass12` and `pass15`; `make check-antenna-gds` on run `relG` (a clean build of `acb9077`, the same layout) and `pass15` |
-| Register names against the RTL | every register matched | every register matched | sign-off rtl, `pass12` |
-| Cell area | (none; release 1.0 488,260 um2) | 453,396 um2 | sign-off placement, `pass12` |
-| Outline | frozen 3,667.58 x 1,833.79 um | as frozen, 48.02% at the floorplan, 50.85% after routing | `make check-utilization`, `pass12` |
-| Clock tree (floorplan, Clocking) | `clk` skew 1.0 ns, banks ahead of their capture flops | `clk` skew 0.70 ns (4.09 to 4.79 ns at ss); banks ahead by at least 0.167 ns | `make check-clock-tree`, `pass12` |
-| Clock-tree nets | 0.5 ns at ss | 876 tree nets, worst 0.376 ns at ss on the placement estimate | `make check-clock-nets`, `pass12` |
-| Scan chains | 8, equal within one flop | 584 x 7, 583 x 1, all shift | `make check-scan`, `pass12` |
-| Four-state reset run | no control output unknown | none unknown, from each of 16 power-up states of the reset synchronizer | `make check-xprop`, `pass12` |
-| Hand-off views | each checked | LEF, GDS and both timing models pass their checks; models within 2 ps of flat timing at ss and 1 ps at ff | `make handoff`, `pass12` |
-| IHP reference at slow_1p08V_125C | meets 12.5 ns after synthesis | +4.855 ns | `make sta-ihp`, `pass11` |
-| IHP reference hold at fast_1p32V_m40C | reported | -0.242 ns (no hold repair before placement) | `make sta-ihp`, `pass11` |
-| IHP netlist runs the testbench | every run passes | all 24 gate-level items on the netlist | sign-off gatesim on the IHP level, `pass12` |
+| Sustained rate | 1 blob per 48 cycles | 48 cycles; the rate holds for descriptors that arrive at an average age of 10 lines or more (Curacao-DFC specification, Rate and latency) | sign-off bench, `pass16` |
+| Blobs dropped at that rate | 0 | 0 | sign-off bench, `pass16` |
+| Descriptor-to-result latency | at most 96 cycles | 94 cycles | sign-off bench, `pass16` |
+| Mutants caught (sky130 level) | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off mutants, `pass16` |
+| Mutants caught (IHP level) | 85% | 27 of 30, 19 of 20 | sign-off mutants on the IHP level, `pass16` |
+| Coverage | 90% of lines and branches | 100% of lines, 431 of 432 branches | sign-off coverage, `pass16` |
+| Size | about 36,000 cells | 39,231 cells from synthesis | sign-off size, `pass16` |
+| Core clock, setup at ss, 1.60 V, 100 C with OCV | 12.5 ns met | +0.113 ns | sign-off slack, `pass16` |
+| Hold, worst over the corners (func) | met | +0.061 ns (ff) | sign-off slack, `pass16` |
+| Scan shift (20 MHz), setup and hold | met | met at every corner | sign-off slack, `pass16` |
+| Port registers against the mean clock arrival | 0.5 ns | within it at every corner (0.274 ns) | sign-off clocks, `pass16` |
+| Clock pin slew at tt | 150 ps | 127 ps | sign-off clocks, `pass16` |
+| Slew at ss | 0.5 ns | none over (worst 0.477 ns at a bank address pin), none at tt or ff | sign-off electrical, `pass16` |
+| Static IR drop | 3% per rail | passes (0.17%, 3.07 mV) | sign-off ir, `pass16` |
+| Power at the workload | (no limit) | 133.5 mW | sign-off power, `pass16` |
+| DRC, LVS, antennas, routing | clean | DRC, LVS 10 of 10, routing and `check_antennas` clean | sign-off, `pass16` |
+| Antenna ratios in the GDS (technology LEF, li1 to met5) | no net over | none over (1,744 diodes, 61 nets split by a buffer) | `make check-antenna-gds`, `pass16` |
+| Register names against the RTL | every register matched | every register matched | sign-off rtl, `pass16` |
+| Cell area | (none; release 1.0 488,260 um2) | 453,334 um2 | sign-off placement, `pass16` |
+| Outline | frozen 3,667.58 x 1,833.79 um | as frozen, 48.02% at the floorplan, 50.85% after routing | `make check-utilization`, `pass16` |
+| Clock tree (floorplan, Clocking) | `clk` skew 1.0 ns, banks ahead of their capture flops | `clk` skew 0.70 ns (4.09 to 4.79 ns at ss); banks ahead by at least 0.167 ns | `make check-clock-tree`, `pass16` |
+| Clock-tree nets | 0.5 ns at ss | 876 tree nets, worst 0.376 ns at ss on the placement estimate | `make check-clock-nets`, `pass16` |
+| Scan chains | 8, equal within one flop | 584 x 7, 583 x 1, all shift | `make check-scan`, `pass16` |
+| Four-state reset run | no control output unknown | none unknown, from each of 16 power-up states of the reset synchronizer | `make check-xprop`, `pass16` |
+| Hand-off views | each checked | LEF, GDS and both timing models pass their checks; models within 2 ps of flat timing at ss and 1 ps at ff | `make handoff`, `pass16` |
+| IHP reference at slow_1p08V_125C | meets 12.5 ns after synthesis | +4.855 ns | `make sta-ihp`, `pass16` |
+| IHP reference hold at fast_1p32V_m40C | reported | -0.242 ns (no hold repair before placement) | `make sta-ihp`, `pass16` |
+| IHP netlist runs the testbench | every run passes | all 24 gate-level items on the netlist | sign-off gatesim on the IHP level, `pass16` |
 
 Figures in bold miss their limit; `signoff/pending` holds each with its cause.
 
@@ -127,8 +110,8 @@ taps over the core; `make check-utilization`).
 
 ## Closed and open
 
-Closed since release 1.3 (runs `relG`, `pass14` and `pass15`, record
-`runs/20_pass14.rst`):
+Closed in release 1.4 (runs `relG`, `pass14`, `pass15`, `pass16`, `eco1-t14`
+and `eco1-r14`, records `runs/20_pass14.rst` and `runs/21_pass16.rst`):
 
 - Antenna ratios in the GDS. `make check-antenna-gds` (in `make check-own`)
   measures them on the final GDS with the cells' and banks' layouts, level by
@@ -144,18 +127,27 @@ Closed since release 1.3 (runs `relG`, `pass14` and `pass15`, record
   ratio it saw, while on the wafer a diode only raises the limit. The flow
   reads a run-time copy of the cell LEF without that gate area
   (`flow/scripts/platform.tcl`), and sign-off, which reads the flow's
-  database, then sees the same ratios as the GDS. The ECO stage takes the
-  diodes off a net that has more than 20 of them, more than the LEF's table
-  reaches (22.5 um2) or six or more and a slew over the limit, and puts a
-  `buf_8` beside its first gate. Run `pass14`: 61 nets split, 1,743 diodes
-  left (2,197 in run `relG`), no net over on any level from li1 to met5, and
+  database, then sees the same ratios as the GDS. Detailed routing takes up
+  to five rounds of antenna repair. The ECO stage takes the diodes off a net
+  that has more than 20 of them, more than the LEF's table reaches
+  (22.5 um2) or six or more and a slew over the limit, and puts a `buf_8`
+  beside its first gate. Run `pass16`: 61 nets split, 1,744 diodes left
+  (2,197 in run `relG`), no net over on any level from li1 to met5, and
   sign-off's antenna check passes.
 - Slew after the antenna repair: run `pass14` ended in SIGNOFF FAIL with 9
   pins over 0.5 ns at ss (worst `_64955_/Y`, an `o21ai_0`, 0.555 ns), on
   nets that the ECO stage had judged on estimates after its own changes. A
-  second ECO round (`6_4_eco2`) on the first round's extraction upsized 6
-  drivers and put 3 repeaters on the long wires into the new buffers (run
-  `pass15`): no pin over, SIGNOFF PASS with 29 checks.
+  second ECO round (`6_4_eco2`) on the first round's extraction upsizes the
+  drivers and puts repeaters on the long wires into the new buffers: no pin
+  over in runs `pass15` and `pass16`.
+- Engineering change 1 on the repaired block: the change's layout ECO, with
+  its patch and scripts unchanged, passed `check_antennas` after three rounds
+  (49 pins, then 1, then none; 50 diodes), and its GDS passes `make
+  check-antenna-gds`. Its sign-off configuration was planned again from that
+  trial (`make eco1-plan`), and `make eco1-removals` (in `make eco1-checks`)
+  shows that each of the 361 cells that it lists as removed is one that the
+  change leaves without loads. Sign-off: SIGNOFF PASS under
+  `curacao_dfc-eco1` (run `eco1-r14`).
 
 Closed in release 1.3 (runs `pass12` and `eco1-r13`, commit `ddc26fa`):
 
@@ -222,55 +214,103 @@ Closed in release 1.1, each with its figure in run `pass10` against release
 
 Open:
 
-- Engineering change 1 has not been made again on the repaired block of run
-  `pass15`, so no release carries the antenna repair yet, and the change's
-  sign-off configuration (`eco/curacao_dfc_eco1_layout.toml`) still holds
-  the plan made on release 1.3's base block. `runs/signoff.csv` holds run
-  `pass15`'s figures for `curacao_dfc` and release 1.3's for
-  `curacao_dfc-eco1`. A trial of the layout ECO on run `pass15`'s block
-  (`make eco1-layout eco1-gds eco1-compare eco1-picture eco1-checks` at
-  `a442ed1`) passed `check_antennas` after its third round of diodes (49
-  pins over, then 1, then none; 50 diodes placed); it had not finished its
-  later stages, and no sign-off of it was run.
 - The antenna repair leans on diodes: 3,540 at global route and 1,744 in
-  the final database of run `pass15`, with 61 nets split by a buffer. Jumpers
-  to a higher metal (316 on 285 nets at global route) are the router's own;
-  met5 is kept for the grid, so a met4 net cannot hop.
+  the final database of run `pass16`, with 61 nets split by a buffer. Jumpers
+  to a higher metal (316 on 285 nets at global route) are the router's own; met5 is kept for the grid, so a met4 net cannot hop.
+- The GDS antenna measurement does not measure via cuts.
+- The layout ECO of engineering change 1 counts an antenna diode's pin as a
+  load when it looks for dead logic, so a cell whose only load left is a
+  diode stays: `_42600_`, `wire24396` and `wire25918` in run `eco1-r14`,
+  and the four cells ahead of `wire20417`'s diode in release 1.3's change.
+  No check fails on them (record `runs/21_pass16.rst`).
+- The hand-off views (`make handoff`) are made from the base block's final
+  database and GDS. The changed block has the same outline, pins and grid,
+  but no target writes or checks its abstract and timing models; its GDS is
+  `build/eco1/layout/6_eco1.gds`.
 - Cell area is 4.4% over run `pass5`'s, from the margins at global route. No
   area recovery after repair was tried.
-- `clk`'s skew in the own check is 0.70 ns in run `pass12` (0.50 ns in
-  release 1.1, limit 1.0 ns), and hold at ff +0.064 ns (+0.087 ns); the new
+- `clk`'s skew in the own check is 0.70 ns in run `pass16` (0.50 ns in
+  release 1.1, limit 1.0 ns), and hold at ff +0.061 ns (+0.087 ns); the
   tree was not compared branch by branch with release 1.1's.
 - The path from the core reset's clear to the bank inputs is still not timed
-  (OpenSTA leaves the clear arcs out by default). The banks are now
-  deselected while it settles, and no check bounds it otherwise.
-- The `scan_in` wires got longer with the new chain order (longest 1,208 um,
-  under the slew limit); chains that start and end at the south edge would
-  shorten both ends.
+  (OpenSTA leaves the clear arcs out by default). The banks are deselected
+  while it settles, and no check bounds it otherwise.
+- The `scan_in` wires got longer with the chain order of release 1.1
+  (longest 1,208 um, under the slew limit); chains that start and end at the
+  south edge would shorten both ends.
 - Engineering change 1 costs worst setup and hold on the block it is made
-  on: +0.145 -> +0.114 ns in release 1.2 (release 1.1's own worst path,
-  which crosses one neighbour net that the router moved), and +0.126 ->
-  +0.111 ns of setup and +0.064 -> +0.045 ns of hold in release 1.3. The
-  `MARGIN` flops hang earlier than any old register, behind one clock buffer
-  under their gate, and sign-off's `clk` skew figure is 0.76 ns on the
-  changed block of release 1.3 (record `runs/17_eco1_layout.rst`, Not done).
+  on: +0.113 -> +0.104 ns of setup and +0.061 -> +0.043 ns of hold in release
+  1.4 (+0.126 -> +0.111 ns and +0.064 -> +0.045 ns in release 1.3). The `MARGIN` flops hang earlier than any old register, behind
+  one clock buffer under their gate, and sign-off's `clk` skew figure is
+  0.77 ns on the changed block (0.70 ns on the base block).
 - The layout ECO's slew closure rests on a few long nets from the isolation
   buffers to the buffers among the base block's loads, where no filler lets
-  a driver grow. On run `pass11`'s block the ECO passed electrical without
-  the mending pass, and on run `pass12`'s it needed it. Release 1.3's ECO
-  database was assembled from the trial's stages and the mending steps run
-  by hand. A single `make eco1-all` from a clean clone (run `eco1-clean13`)
-  built the same final netlist byte for byte, with the same comparison report
-  and mending-stage logs; its sign-off had not finished when this note was
-  written.
+  a driver grow; its mending pass after the antenna stage placed 2 repeaters
+  in trial `eco1-t14`.
 - The IHP level has no floorplan, supply nets or routing, so its layout and
   timing checks stay on `tool:` rows with the lines that sign-off printed;
   the stand-ins are `make sta-ihp` and `make early`. Its hold at the fast
   corner is -0.242 ns without any hold repair.
 
+## Release 1.4: the antenna repair in the delivered block
+
+Release 1.4 is commit `8cc9aa3`. It keeps release 1.3's sources and the
+change's patch and scripts, and lays the block out with the flow of
+`397cad1`, which repairs the antenna ratios that the GDS shows (section
+Closed and open). The base block was laid out once from its sources, and
+engineering change 1 was made on its routed database.
+
+Base block, `make signoff` (run `pass16`, record `runs/21_pass16.rst`):
+
+    SIGNOFF PASS curacao_dfc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN curacao_dfc_ihp (not signed off): 13 passed; open: placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions; not applicable: frozen, rebuilt, levels, faults
+
+Every own check of `make check-own` passes, the GDS antenna measurement among
+them, and so does `make handoff`, whose GDS is that measured GDS.
+
+Engineering change 1 on the base block (run `eco1-r14`):
+
+    SIGNOFF PASS curacao_dfc-eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Trial `eco1-t14` is `make eco1-layout eco1-gds eco1-compare eco1-picture`
+on run `pass16`'s final database. `make eco1-plan` wrote the configuration
+of `8cc9aa3` from sign-off's frozen figures of that trial, and run
+`eco1-r14` is `make eco1-signoff ECO1_RECORD=1` on the trial's database.
+Against run `pass16`'s final database sign-off counts **1,536 cells added,
+361 removed, 0 resized, 0 moved, and 3,188 nets rerouted**, and the frozen
+check passes every item. `make eco1-checks` passes on the change's database
+and GDS: scan shift through the chains of 586 flops (585 in one), the clock
+tree (`clk` skew 0.70 ns), 878 clock-tree nets (worst 0.376 ns), the antenna
+ratios on li1 to met5, and the removals. The record
+(`runs/21_pass16.rst`) says why the counts differ from release 1.3's
+(1,538 and 357). The picture is `runs/eco1_r14.png`, with the change's cells
+highlighted.
+
+| Figure | Release 1.3 base (`pass12`) | Release 1.4 base (`pass16`) | Release 1.3 with the change (`eco1-r13`) | Release 1.4 with the change (`eco1-r14`) |
+|---|---|---|---|---|
+| Sign-off verdict (sky130) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Nets over the side-area ratio in the GDS | 38 (run `relG`) | 0 | not measured | 0 |
+| Setup at ss (func) | +0.126 ns | +0.113 ns | +0.111 ns | +0.104 ns |
+| Hold, worst corner (func) | +0.064 ns | +0.061 ns | +0.045 ns | +0.043 ns |
+| Pins over the slew limit at ss, tt, ff | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 |
+| `clk` skew (own check) | 0.70 ns | 0.70 ns | 0.70 ns | 0.70 ns |
+| Power at the workload | 133.54 mW | 133.54 mW | 133.63 mW | 133.63 mW |
+| Cell area | 453,396 um2 | 453,334 um2 | 465,426 um2 | 465,421 um2 |
+| Wire length | 2,885,382 um | 2,887,802 um | 3,022,612 um | 3,027,025 um |
+| Antenna diodes | not counted | 1,744 | not counted | 1,794 |
+| Cells added, removed by the change | | | 1,538, 357 | 1,536, 361 |
+| Descriptor-to-result latency | 94 cycles | 94 cycles | 95 cycles | 95 cycles |
+
+`signoff/pending` is unchanged: the IHP level's `tool:` rows and `ihp_hold`.
+Every `tool:` row was run again in run `pass16` (`signoff` 1.6d) and failed
+with the line that it quotes. The changed block's configuration has no
+pending row.
+
 ## Release 1.3: the bank stop held through the core reset
 
-Release 1.3 is commit `ddc26fa`. It changes one module, the core reset
+Release 1.3 is commit `ddc26fa`, replaced by release 1.4: its GDS has 38
+nets over the technology LEF's side-area ratio (run `relG`), which sign-off's
+antenna check of that time did not see. It changes one module, the core reset
 synchronizer, so that the bank stop stays active while the internal core
 reset is asserted (Curacao-DFC specification, Clocks, resets and modes), and
 it brings the interface and specification into line with the block at ten
@@ -498,15 +538,20 @@ routing, the ECO on extracted parasitics and its check, filler and
 streaming), runs the sign-off command on both levels and then the own checks
 (`make check-own`: scan shift through every chain, four-state reset
 simulation, outline, clock tree, clock-tree nets, targets, antenna ratios on
-the GDS). In run `pass11`
-at 8 threads the flow took 57 minutes; in run `pass12` sign-off took 33
-minutes on the sky130 level and 5 on the IHP level, and the own checks 11,
-beside another 8-thread run. `make handoff` writes the integration views under
+the GDS). In run `pass16`
+at 8 threads the flow took 69 minutes; sign-off then took 28 minutes on the
+sky130 level and 4 on the IHP level, and the own checks 12, beside an
+8-thread ECO run. `make handoff` writes the integration views under
 `build/curacao_dfc/handoff/` and checks each one (see the integration notes).
 `make ring-chain` runs four blocks on one ring at RTL. `make eco1-all` runs
-engineering change 1 on the base block's final database (see above). `make
-compare-parasitics` times the worst routed paths on the extraction and on
-both estimates.
+engineering change 1 on the base block's final database: function, IHP
+reference, layout (`make eco1-layout`, 47 minutes to the compared GDS in
+trial `eco1-t14`), picture, own checks (`make eco1-checks`: scan shift,
+clock tree, clock-tree nets, GDS antenna ratios and `make eco1-removals`)
+and sign-off (29 minutes in run `eco1-r14`). After a new base block, `make
+eco1-plan` writes the change's sign-off configuration from a trial's
+comparison and frozen figures. `make compare-parasitics` times the worst
+routed paths on the extraction and on both estimates.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `cts`,
 `global-route`, `route`, `eco`, `final`, `gds`, `synth-ihp`, `sta-ihp`,
