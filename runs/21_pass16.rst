@@ -219,6 +219,20 @@ block's run passes it.
 The picture is ``runs/eco1_r14.png`` (``make eco1-picture``, reduced to
 1,200 pixels and 128 colours), with the change's cells highlighted.
 
+Repeat at ff66e48
+-----------------
+
+At ``ff66e48``, on the same databases, ``make eco1-signoff`` without
+recording::
+
+   SIGNOFF PASS curacao_dfc-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``record`` passes 18 of 18 items against the committed figures. ``make
+eco1`` (the change's function and IHP reference in the patched copy, sign-off
+with ``--only``, hence SIGNOFF PARTIAL) passed design, bench (16 of 16),
+coverage, mutants and the change's three faults, and on the IHP reference
+bench, coverage, gatesim (24 of 24) and mutants.
+
 Not done
 --------
 
@@ -229,8 +243,4 @@ Not done
 * Three cells of the changed block drive only an antenna diode (above); the
   layout ECO's dead-logic search was not changed, so that the change's
   scripts stay as they are.
-* ``make eco1`` (the change's function and IHP checks in the patched copy)
-  was not run again, so the change's three faults were not run on these
-  sources; sign-off of run ``eco1-r14`` ran bench, coverage, mutants and
-  gatesim on the patched sources.
 * The 16 PPC configuration was not built or run.

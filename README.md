@@ -284,7 +284,10 @@ tree (`clk` skew 0.70 ns), 878 clock-tree nets (worst 0.376 ns), the antenna
 ratios on li1 to met5, and the removals. The record
 (`runs/21_pass16.rst`) says why the counts differ from release 1.3's
 (1,538 and 357). The picture is `runs/eco1_r14.png`, with the change's cells
-highlighted.
+highlighted. At `ff66e48`, `make eco1-signoff` without recording passes
+again with `record` 18 of 18 (SIGNOFF PASS, 30 checks), and `make eco1`
+passes the change's function checks (bench, coverage, mutants, its three
+faults) and its IHP reference's (bench, coverage, gatesim, mutants).
 
 | Figure | Release 1.3 base (`pass12`) | Release 1.4 base (`pass16`) | Release 1.3 with the change (`eco1-r13`) | Release 1.4 with the change (`eco1-r14`) |
 |---|---|---|---|---|
